@@ -400,7 +400,10 @@ lanes whose ``WSTRB`` bit is set. The write address and data may arrive in eithe
 write in the same AXI cycle may be accepted together; the read returns the value before the write.
 A write takes effect at the AXI edge after which ``BVALID`` is high, and read data is taken at the AXI edge after which
 ``RVALID`` is high. ``AWREADY`` and ``WREADY`` are low from the acceptance of a write until its response is taken, and
-``ARREADY`` is low from the acceptance of a read until its data is taken.
+``ARREADY`` is low from the acceptance of a read until its data is taken. Address bits 1:0 are not decoded.
+``BVALID`` and ``RVALID`` are ANDed with the registered AXI reset like the ready outputs, so a response still
+pending when the reset starts is never taken. ``RDATA`` is zero after an AXI reset and otherwise holds the last
+data read.
 
 .. list-table::
    :header-rows: 1
