@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed twice, before any design work, by engineers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only
+faults they could show. The first review looked at ordinary operation (O), at limits, errors and mode changes
+(L), and at the budgets (B). The second (S) took the plan as it stood after the first review's fixes. Each
+finding below changed the plan or the specification as stated, and no target was eased.
+
+A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
+performance or margin in a narrow case. The runs named below are the testbench's, and each prints
+``CASE <id> passed`` for the cases it covers. Cases O1, O3 to O6, L1, L2, L4 and S2 to S4 are also worked through
+the reference model by its own tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - Branch P moved from target T1 to T2 and a resolve update wrote T2 into the BTB. The next entry replayed
+       P with T1, and its drain overwrote the way holding T2, so P mispredicted as a live entry and its footprint
+       never lost confidence.
+     - serious
+     - A drain that finds a matching way writes nothing and the entry leaves the buffer. Only resolve updates
+       overwrite a matching way.
+     - ``+test=review``
+     - to run
+   * - O2
+     - In a loop in region A that calls a leaf in region B, two records in three closed a footprint. Each close
+       held the store port for two cycles and each re-entry read the store, so capture fell to 50 to 75% of one
+       record a cycle.
+     - serious
+     - A read-modify-write that writes nothing frees the port after its read. The close filter skips closes
+       that would add nothing, and the recent-replay list skips replays of regions just replayed.
+     - ``+test=workload``, ``retire_rate_pct`` at 100
+     - to run
+   * - O3
+     - A visit split by a call kept only its first fragment, because the later close found a valid footprint
+       and left it alone. A first visit whose only branch was a dropped far call stored an empty footprint with
+       full confidence, which nothing could replace.
+     - serious
+     - A close with no slots does nothing. A close that finds a valid current footprint of its region adds its
+       new offsets to the free slots and keeps the stored confidence.
+     - ``+test=review``
+     - to run
+   * - O4
+     - In a loop within one 32-byte block all lookups used the same bank, so resolve updates to it never found
+       an idle cycle. Their queue filled, capture stalled and ``retire_ready`` stayed low for the whole loop.
+     - serious
+     - A resolve update that finds its queue full is dropped and counted. Capture never waits for the BTB.
+     - ``+test=review``
+     - to run
+   * - O5
+     - Each re-entry of the call loop replayed the same footprint again, filling the buffer with copies and
+       pushing out other regions' entries before they drained.
+     - minor
+     - The recent-replay list of O2. A re-entry of a listed region makes no store read.
+     - ``+test=workload``
+     - to run
+   * - O6
+     - A drain read the set of entry X, and before its write a replay insertion replaced X with Y. The drain
+       then removed Y, or wrote Y into X's set.
+     - minor
+     - The buffer's write pointer skips the entry that a drain holds.
+     - ``+test=contention``
+     - to run
+   * - L1
+     - A close of region R waited for the store port while a snoop of R was accepted. Whichever of the clear and
+       the close went first, a footprint built before the snoop was either written after the clear or replayed
+       after R's buffer entries were removed.
+     - serious
+     - The snoop poisons R at acceptance. The granted clear also cancels a replay of R, removes R's buffer
+       entries and drops all unwritten closes and decrements of R.
+     - ``+test=snoop``
+     - to run
+   * - L2
+     - An ``EPOCH`` write during a replay let the old footprint's slots be inserted and drained, kept older buffer
+       entries searchable, and let the open footprint close under the new epoch with full confidence.
+     - serious
+     - An epoch change acts as a snoop of every region. It cancels the replay, empties the buffer, the close
+       filter and the recent-replay list, drops the open footprint and all unwritten closes, and poisons
+       capture until older records are consumed.
+     - ``+test=epoch``
+     - to run
+   * - L3
+     - With the AXI reset registered on the core clock, ``s_axi_awready`` was still high at the edge where the
+       AXI logic reset, so a write completed its handshake and was lost. Gating ready with that register left no
+       time against the 1.25 ns output delay.
+     - serious
+     - ``rst_axi_n`` is registered on the AXI clock, and each ready output is gated by its domain's
+       registered reset.
+     - ``+test=reset_core``, ``+test=reset_axi``, and the ready outputs' timing at sign-off
+     - to run
+   * - L4
+     - ``EPOCH`` written from 0 to 1 started a sweep, and an AXI reset in the middle returned it to 0. Footprints
+       of epoch 0 in rows not yet swept then matched again and were replayed.
+     - serious
+     - Any epoch change, by write or by AXI reset, starts or restarts the sweep, and no replay read is made
+       while it runs.
+     - ``+test=epoch``
+     - to run
+   * - L5
+     - A resolve update accepted just after a core reset read its set while the init sweep wrote the same
+       single-port macro. A row could be skipped and keep its power-up contents as valid entries.
+     - minor
+     - The init sweep owns the store port and both BTB banks until it ends, and everything else waits.
+     - ``+test=reset_core``, and gate-level runs from random starts
+     - to run
+   * - L6
+     - During an AXI reset the gate passed every core edge, so ``axi_phase`` stayed high. A core reset
+       alone froze the phase register while the AXI clock ran on.
+     - minor
+     - The divider and ``axi_phase`` run through all resets, so ``axi_phase`` always marks the AXI edges (see
+       S1).
+     - ``+test=reset_axi``, ``+test=reset_joint``
+     - to run
+   * - B1
+     - At 52% the box side is 238.5 um, and the 159 x 79.5 um part of the L beside the notch was smaller than the
+       13,199 um2 of slot and tag macros planned for it, before channels. The BTB columns, 168 um tall, did not
+       fit a 159 um leg, and the pins were planned on the macros' short edge, where all four LEFs have them on the
+       long west edge.
+     - serious
+     - Slot macros in four rows of facing pairs along the east edge, tag macros at the inner corner, and all
+       macros placed from their LEF sizes by a script that checks fit, halos and channels.
+     - The floorplan check in CI, with its failing run on a bad input
+     - to run
+   * - B2
+     - From a clock port low on the west edge the farthest sink was about 397 um away. An LVT tree on M5 then
+       needed about 370 to 390 ps against 350 ps, and the AXI subtree through the gate 430 to 470 ps against
+       420 ps.
+     - serious
+     - The clock port at about half the box height (farthest sinks about 358 um), the trunk on M7, and the AXI
+       gate tapped one level above the leaves.
+     - The insertion-delay script at each clock tree run
+     - to run
+   * - B3
+     - About 2,950 macro inputs each needed 32 ps of hold delay at FF plus the macro's clock lateness. With a
+       register beside every macro and BUFx2 hold buffers this came to about 1,075 um2, against a limit of 700
+       to 800 um2.
+     - serious
+     - One register set ahead of each macro group's fan-out, each hold delay placed once before the branch,
+       HB1xp67 to HB4xp67 kept for hold repair, and macro clock pins arriving no later than their input
+       registers.
+     - The hold-buffer area script at each routed run
+     - to run
+   * - B4
+     - The BTB block draws about 1.9 W/mm2. Fed at one point per bump, it would drop about 2.9% against 2%.
+     - minor
+     - Bumps given as 16 um pads on a 50 um grid for each rail, with a feed point on each M9 strap under a
+       pad.
+     - The sign-off IR-drop check at each full run
+     - to run
+   * - B5
+     - The plan's 1,150 ps path budget was about 35 ps generous, and the replay-buffer search at 32 entries takes
+       about 1,020 ps of the 1,115 ps left.
+     - minor
+     - The budget restated as 1,115 ps, with SLVT first on the buffer search if ``REPLAY_ENTRIES`` exceeds 24.
+     - Placed timing at the slow corner once the sizing parameter is set
+     - to run
+   * - S1
+     - A joint reset held the divider so that the gate passed every core edge. The AXI logic then ran at 800 MHz
+       on paths timed for 400 MHz, and the first AXI cycle after release could be one core cycle long.
+     - serious
+     - The divider keeps half rate through a joint reset, and the AXI reset is released only at an edge
+       followed by a full 2.5 ns AXI cycle.
+     - ``+test=reset_joint``
+     - to run
+   * - S2
+     - A replayed entry that drained into the BTB lost its origin. Its later mispredictions came back as those
+       of a live entry, so they never lowered the footprint's confidence.
+     - serious
+     - Each BTB way has an origin bit, for which the partial tag was cut to 16 bits. A drain sets it, a resolve
+       update clears it, and a BTB hit returns it on ``fetch_pred_replayed``.
+     - ``+test=review``
+     - to run
+   * - S3
+     - A decrement to zero, or a close of another region at the same index, cleared a footprint that the close
+       filter still listed as stored. Later closes of the region were skipped, and a hot region's footprint was
+       never written again.
+     - serious
+     - When a tag word is cleared or replaced for any reason, the filter entries with its index are removed,
+       except the region that a close has just written.
+     - ``+test=review``
+     - to run
+   * - S4
+     - A drain read a set and chose a way, and before its write a resolve update of the same branch wrote the
+       newer target. The drain's write then replaced the live entry with the footprint's stale target.
+     - serious
+     - Resolve updates and drains go one at a time through one update engine. A waiting resolve update, a
+       snoop clear of the region or an epoch change aborts a drain that has not written.
+     - ``+test=contention``
+     - to run

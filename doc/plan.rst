@@ -1,0 +1,603 @@
+Design plan
+===========
+
+Lenticular-FRP is the branch-footprint replay prefetcher and level-2 branch target buffer of one core's front end.
+It watches the retired taken-branch stream, records the branches of each 4 KB code region as a compact footprint,
+and replays a region's footprint into a small associative buffer when fetch enters the region again. Fetch looks
+up one 32-byte block a cycle in the BTB and the replay buffer together. Replayed entries drain into the BTB when
+its banks are idle. The block is built flat in ASAP7 for 800 MHz, with 20 SRAM macros and about 50,000 standard
+cells, and one copy sits in each of the chip's 96 cores.
+
+What the ports and registers show is specified in *Interface and behaviour*, and the targets quoted here are the
+specification's.
+
+Units
+-----
+
+Each unit is one module in one file. SRAMs, clock gates and the clock and reset logic sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Contents
+   * - Clocks and resets
+     - ``frp_clocking``
+     - Reset input registers, the divide-by-two enable, the AXI clock gate and the ``axi_phase`` register
+   * - Clock gate
+     - ``frp_clock_gate``
+     - ``ICGx1_ASAP7_75t_L`` or a stronger drive, with its test enable tied to ``scan_en``
+   * - SRAM wrappers
+     - ``frp_sram_*``
+     - One wrapper per macro type, which hides the names and pins of the kit from the logic
+   * - Retire queue
+     - ``frp_retire_queue``
+     - 64 records of 128 bits on two ``fakeregfile_64x64``, one push and one pop a cycle
+   * - Capture
+     - ``frp_capture``
+     - Footprint builder, close filter, resolve-update and confidence-decrement requests, snoop and epoch poison
+   * - Footprint store
+     - ``frp_fp_store``
+     - Two tag and eight slot macros, the store-port arbiter, read-modify-write sequencing, init and epoch sweeps
+   * - Replay
+     - ``frp_replay``
+     - Region-entry detection, recent-replay list, footprint read and tag check, decompression of two slots a cycle
+   * - Replay buffer
+     - ``frp_replay_buffer``
+     - ``REPLAY_ENTRIES`` entries, associative search, circular insertion, drain selection and removal
+   * - BTB
+     - ``frp_btb``
+     - Eight single-port macros in two banks of four ways, read capture registers, init sweep
+   * - BTB update
+     - ``frp_btb_update``
+     - The update engine for resolve updates and drains
+   * - Lookup
+     - ``frp_lookup``
+     - Fetch pipeline, way compare, first-branch select and the merge with the replay candidate
+   * - Snoop
+     - ``frp_snoop``
+     - Snoop acceptance and the table of waiting snoops
+   * - Control
+     - ``frp_axi_regs``
+     - AXI4-Lite slave with ``CTRL``, ``EPOCH``, ``STATUS``, ``INFO`` and the counter clear
+   * - Counters
+     - ``frp_counters``
+     - The 32-bit event counters in the core domain
+
+``REPLAY_ENTRIES`` is the sizing parameter. It is planned at 24 and may lie from 16 to 32. It is set after the
+first synthesis to bring the block nearest 50,000 cells, without padding or removing function.
+
+Memories
+--------
+
+All macros come from the ASAP7 kit. Sizes are read from their LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Area each (um2)
+     - Area (um2)
+   * - Retire queue
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 x 64, 1R1W
+     - 8.36 x 28.0
+     - 234.1
+     - 468.2
+   * - Footprint tags
+     - ``fakeram7_256x34``
+     - 2
+     - 256 x 34
+     - 8.93 x 42.0
+     - 375.1
+     - 750.1
+   * - Footprint slots
+     - ``fakeram7_64x256``
+     - 8
+     - 64 x 256
+     - 33.25 x 46.8
+     - 1,556.1
+     - 12,448.8
+   * - BTB ways
+     - ``fakeram_256x64``
+     - 8
+     - 256 x 64
+     - 16.72 x 42.0
+     - 702.2
+     - 5,617.9
+   * - Total
+     -
+     - 20
+     -
+     -
+     -
+     - 19,285.0
+
+The outline calculation below rounds the macro area up to 19,290 um2. All signal pins of a macro lie on its
+long west edge (x = 0) on M4, on consecutive tracks, and the power pins are M4 stripes across the macro. M1 to M4
+are blocked over the macros. The two queue macros have separate read and write clocks, so there are 22 macro
+clock pins.
+
+Each macro has a single typical timing view (218 ps clock to output, 50 ps setup and hold), so its timing arcs
+carry a 10% derate. Figures below that rest on these views are marked as estimates. The kit ships an
+empty simulation model for ``fakeram7_64x256`` and a model with the wrong ports for ``fakeregfile_64x64``, so the
+project keeps its own models of those macros for simulation.
+
+Word formats
+------------
+
+The bit positions are given in *Interface and behaviour*, in the sections Footprints and BTB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Width
+     - Fields
+   * - Retire record
+     - 101 of 128
+     - PC 48, target 48, type 3, mispredict 1, replayed 1
+   * - Tag word
+     - 34
+     - valid 1, confidence 2, epoch 4, region tag 27
+   * - Slot
+     - 32
+     - offset 12, type 3, form 1, target 16 (eight slots to a 256-bit slot word)
+   * - BTB way
+     - 64
+     - valid 1, type 3, offset in block 5, partial tag 16, origin 1, target 38
+
+The origin bit took one bit of the BTB partial tag, which therefore covers address bits 29:14.
+
+Lookup pipeline
+---------------
+
+A lookup takes four cycles from the input register to the output register and never stalls. Cycle *n* ends at
+edge E+n, where E is the edge that accepts the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The request is registered in the input register at the west edge (L0).
+   * - 1
+     - The bank (address bit 5) and row (bits 13:6) reach the four way macros of one bank, which sample them at
+       E+1. A copy of the address is registered beside the replay buffer, and the region is compared with that of the
+       previous lookup to detect a region entry.
+   * - 2
+     - The four ways are read into capture registers in the bank's channel. In parallel the replay buffer
+       finds its best candidate (the lowest matching offset at or after the request offset) and registers it.
+   * - 3
+     - The way tags and offsets are compared, the first branch at or after the request offset is chosen, and it
+       is merged with the replay candidate, the BTB way winning at equal offsets.
+   * - 4
+     - The result travels to the output register at the west edge (L4), which drives the prediction ports.
+
+Placing the replay-buffer search in cycle 2, beside the macro read, leaves cycle 3 for the compare and the merge
+alone. A lookup always wins its bank, so the update engine uses a bank only in cycles when no lookup does.
+
+Replay pipeline
+---------------
+
+The replay of a footprint starts at the region-entry lookup and inserts two slots a cycle. The pipeline below
+needs five of the seven cycles allowed from the region-entry lookup to the first lookup that can hit slot 0. The
+two spare cycles are kept for transport registers across the inner corner of the L, which placed timing may
+require.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1
+     - The region is compared with that of the previous lookup and with the recent-replay list. A replay request is
+       registered at E+1.
+   * - 2
+     - The store-port arbiter grants the request and the row address and chip enables are registered in the
+       store's macro input registers at E+2.
+   * - 3
+     - The address reaches the two tag macros and eight slot macros, which sample it at E+3.
+   * - 4
+     - The macros are read, the channel's 8:1 mux selects the slot word, and the tag, epoch and valid bit are
+       checked. The 256-bit slot word and the check result are registered at the inner corner at E+4.
+   * - 5
+     - Slots 0 and 1 are decompressed into full PC and target (the delta form needs a 48-bit add) and registered
+       at E+5.
+   * - 6
+     - Slots 0 and 1 are written into the buffer at E+6. A lookup accepted at E+5 searches them, which gives a
+       replay latency of five cycles.
+
+Slots 2 to 7 follow at one pair a cycle. A newer region entry stops the pipeline. With the store port busy the
+grant in cycle 2 waits, and the latency limit then does not apply.
+
+Capture and the store port
+--------------------------
+
+The retire queue is popped once a cycle. Capture decodes the record, queues a resolve update when it carries a
+misprediction, queues a confidence decrement when it also carries the replayed flag, and passes it to the
+builder. A close or a decrement reads its tag and slot words in one cycle and writes them in the next. One that will
+write holds the port for both cycles, so that no other access falls between, and one that writes nothing frees the
+port after its read. The close filter and the recent-replay list are small associative tables in capture and replay,
+searched in the cycle before a request is raised.
+
+In each free cycle the arbiter grants a snoop clear, a replay read or a capture operation, in the round-robin
+order given in *Interface and behaviour*, section Store port. The init sweep and the epoch sweep take the port
+for 256 cycles, one row of both tag macros a cycle.
+
+The BTB update engine takes one resolve update or one drain at a time. It reads the set in a cycle when the
+branch's bank has no lookup, compares the four ways in the next cycle, and writes in a later idle cycle of the
+same bank.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - Port ``clk`` on the west edge
+     - 1.25 ns (functional), 10 ns (shift)
+     - All flops and the 22 macro clock pins
+   * - ``axi_clk``
+     - Output pin of the AXI clock gate
+     - 2.5 ns, high for 0.625 ns
+     - The AXI slave and the registers behind it, in the functional mode only
+
+The AXI clock is ``core_clk`` passed by an ICG whose enable toggles each cycle. It is a generated clock on the
+gate's output pin, with edges 1, 2 and 5 of ``core_clk``. Both clocks share one root and are timed together, so
+paths between them are ordinary one-cycle paths and the block has no clock-domain crossing. In shift mode the
+gate's test enable passes all edges, and ``core_clk`` alone is defined.
+
+Both resets are synchronous and active low. ``rst_core_n`` is registered on ``core_clk`` and ``rst_axi_n`` on
+``axi_clk``, so that the AXI domain's reset changes only at AXI edges. Each ready output is gated by its own
+domain's registered reset. The divide-by-two flop keeps running through resets. It is loaded once, in the first cycle
+of a joint reset, to give it a known phase in four-state simulation.
+
+The modes are functional (``func``) and scan shift (``shift``). Shift runs ``core_clk`` at 10 ns with ``scan_en``
+high. The design has full scan, with 16 chains of equal length built from muxed-D scan flops (``SDFH*``, whose
+only output is QN, so the chains invert). The chains are stitched by placement after the first global placement,
+and the scan ports stand in the RTL with their outputs tied low until then. The macros are not on the chains.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. It is a square bounding box of side *s* with its north-west corner removed, a notch of
+*s*/3 by *s*/3 that holds the core's instruction TLB and L1-I tags. The L is therefore 8/9 of the box. The south
+leg is the lower two thirds of the box at full width, and the east leg is the right two thirds at full height.
+
+The outline follows from the specification's starting utilization of 52%:
+
+.. math::
+
+   A_L = \frac{A_{cells} + 19{,}290\ \mu m^2}{0.52}, \qquad
+   s = \sqrt{\tfrac{9}{8} A_L}, \qquad
+   n = \tfrac{s}{3}
+
+With the planning estimate of 7,000 um2 of standard cells, *A*\ :sub:`L` is 50,558 um2, the box side *s* is
+238.5 um and the notch side *n* is 79.5 um. The first synthesis replaces the estimate with the real cell area,
+and the outline is fixed at RTL freeze.
+
+.. list-table:: Outline figures, pending until the first synthesis report is entered
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - First synthesis
+     - RTL freeze
+   * - Standard-cell area (um2)
+     - 7,000
+     - pending
+     - pending
+   * - Cell count
+     - 50,000
+     - pending
+     - pending
+   * - ``REPLAY_ENTRIES``
+     - 24
+     - pending
+     - pending
+   * - L area (um2)
+     - 50,558
+     - pending
+     - pending
+   * - Box side *s* (um)
+     - 238.5
+     - pending
+     - pending
+   * - Notch side *n* (um)
+     - 79.5
+     - pending
+     - pending
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Macros are placed by a script that finds them by query, places them from their LEF sizes relative to the outline,
+and checks their fit, halos and channels. Each group is a column of facing pairs. The left macro of a pair is
+mirrored (MY) and the right one is not (R0), so that both pin edges face one channel between them. All channels
+are 14 um wide, which is the narrowest gap beside a macro whose rows still receive tap cells, and the macros have
+a 2 um halo. Macros are flush with the outline where they can be, for the same reason. The positions below are
+those of the 238.5 um estimate, measured from the box's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - Group
+     - Leg
+     - Extent x, y (um)
+     - Arrangement
+   * - Slot macros
+     - East
+     - 158.0 to 238.5, 51.3 to 238.5
+     - Four rows of facing pairs along the east edge, 80.5 x 187.2 um, flush with the east and north edges. The
+       channel holds the 8:1 read mux and the write-data fan-out.
+   * - Tag macros
+     - Inner corner
+     - 79.5 to 111.4, 159.0 to 201.0
+     - One facing pair against the notch's east edge, just north of the inner corner, beside the decompressor
+       and the corner registers.
+   * - BTB macros
+     - South, west end
+     - 0 to 94.9, 0 to 84.0
+     - Two banks side by side, each two rows of facing pairs, flush with the south and west edges. Each bank's
+       channel holds its capture registers and way compare.
+   * - Retire queue
+     - South, centre
+     - 104.0 to 134.7, 0 to 28.0
+     - One facing pair flush with the south edge, beside the retire pins.
+
+The lookup pipeline, the replay buffer and the merge lie between the BTB and the inner corner, with the fetch
+input and output registers at the west edge above the BTB. Capture lies between the retire queue and the
+footprint store. The snoop table, the AXI slave and the counters take the east edge below the slot macros, where
+their pins are. Signals may cross the macros on M5 to M7.
+
+The slot channel, 14 um wide and 187.2 um long, offers about 900 north-south tracks on M3, M5 and M7 across its
+width. The read mux needs one north-south route per bit, about 256 tracks. The longest replay wire runs from the far
+end of the channel to the mux at its middle and from there to the corner registers, about 190 um.
+
+Pins
+~~~~
+
+No pin faces the notch or the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West, below the notch
+     - ``clk`` at about half the box height, ``fetch_*`` around it
+     - 110
+   * - South
+     - ``retire_*`` near the centre, ``rst_core_n``, ``rst_axi_n``, ``scan_*``
+     - 138
+   * - East, below the slot macros
+     - ``snoop_*``, ``s_axi_*``, ``axi_phase``
+     - 151
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows have VDD and VSS rails on M1 and M2. M8 and M9 carry a power mesh and nothing else, and
+signals route on M1 to M7. Over each macro, straps join its M4 power stripes and rise by via stacks to the mesh.
+The rails reach the mesh through via stacks where the M8 straps cross them.
+
+The mesh is fed from the bumps of the core's grid. Each rail has 16 um pads on a 50 um square grid, and the VDD
+and VSS grids are offset from each other by 25 um. The M9 straps run north to south in groups under the pad
+columns, alternating between VDD and VSS at a 25 um spacing, and at least two straps of each group lie under
+each of its pads. A feed point is placed on each M9 strap under a pad. The chip floorplan sets where the bump
+grid falls on the block, and the M9 groups follow it.
+
+IR drop
+~~~~~~~
+
+The specification limits static IR drop to 2% on each rail. The block is one flat level, so the whole 2% applies
+from the bump feed points to the cells. The analysis assumes 1.5 mW for each 256x64 and 64x256 macro and 0.6 mW
+for each smaller macro, spread uniformly over the macro (26.4 mW for the 20 macros, an estimate). The standard
+cells draw the power of the workload run's activity.
+
+The densest region is the BTB block, about 12 mW of macro power over about 8,000 um2. With the logic in its
+channels it draws about 1.9 W/mm2 (an estimate). Fed at one point per bump, its drop would be about 2.9%
+(*Design review*, B4). That drop is mostly the spreading resistance near each feed, which varies as ln(*p*/*r*)
+for a feed pitch *p* of 50 um and a feed radius *r*. Feeding all straps under a 16 um pad raises *r* from about
+1 um to about 8 um, which lowers ln(*p*/*r*) from 3.9 to 1.8 and the drop to about 1.4% (an estimate).
+
+Clock tree
+----------
+
+The clock port sits on the west edge at about half the box height. From there the Manhattan distances to the
+farthest sinks, at the north-east and south-east corners, are equal at about 358 um. One tree serves all flops
+and macros. Its trunk runs on M7 and its branches on M5 and M6.
+
+The macro clock pins hang on the register tree, not on a tree of their own, so that macro and flop arrivals stay
+within the same skew. The specification's skew limit is 80 ps within each domain, at flops and macro clock pins,
+counting each macro's internal clock delay from its model. The kit's macro views give no internal clock delay,
+so a macro clock pin counts as a flop clock pin does.
+
+The specification limits insertion delay to 350 ps for ``core_clk`` and 420 ps for ``axi_clk``. The core tree is
+estimated at about 300 ps. The AXI clock gate is tapped one level above the leaves, at about 250 ps, and adds
+its own delay (about 40 ps) and one leaf level (about 50 ps), for about 340 ps. SLVT trunk buffers, about 1% of
+cells, are the reserve if either tree is long. Both figures are estimates until the first clock tree is built.
+
+Timing budget
+-------------
+
+The setup corner is SS (0.63 V, 100 C) with 5% on-chip variation. The data path budget of one core cycle is
+derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,250
+   * - Setup uncertainty
+     - -38
+   * - Scan flop setup at SS
+     - -25
+   * - Clock derate (5% on each side of about 150 ps of unshared clock path)
+     - -15
+   * - Data delay available, derated
+     - 1,172
+   * - Data delay available, before the 5% data derate
+     - 1,115
+
+A macro read costs the 218 ps clock to output of the macro with its 10% derate, 240 ps, plus the setup of the
+capture flop, about 265 ps in all. A path into a macro must arrive 55 ps before the macro's clock, its 50 ps
+setup with the derate. Both are estimates resting on the typical-only views.
+
+Three stages set the clock, all estimates before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Stage
+     - Estimate
+     - Reserve
+   * - Replay-buffer search, lookup cycle 2
+     - about 1,020 ps at 32 entries
+     - Fewer compare levels at 24 entries. SLVT goes first on this search if ``REPLAY_ENTRIES`` exceeds 24.
+   * - Way compare, first-branch select and merge, lookup cycle 3
+     - about 960 ps
+     - SLVT on the merge mux
+   * - Replay corner crossing, replay cycle 4
+     - about 550 ps derated
+     - Set by wire rather than logic. A transport register uses one of the two spare replay cycles.
+
+Cells are LVT first, which also gives the flops and the clock tree. The specification allows SLVT on at most 35%
+of cells.
+
+Each port is registered at its edge. The external delays leave at least 500 ps inside the block on each
+functional port path, which is spent on the wire between the pin and its register.
+
+Hold
+----
+
+Hold is checked at SS and FF with 8 ps of uncertainty. The tight hold paths are the macro inputs, which need
+50 ps of hold, or 55 ps derated (an estimate), against an LVT clock-to-output of about 31 ps at FF. With the
+uncertainty each input needs about 32 ps of added delay, provided that the macro's clock pin arrives no later
+than the register that drives it. The clock tree is built to that rule.
+
+Each macro group is driven from one register set ahead of its fan-out, and each hold delay is placed once,
+before the branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Driven inputs
+     - Hold chains
+   * - Slot macros
+     - Write data 256, address 6, write enable 1, chip enables 8
+     - 271
+   * - BTB, each bank
+     - Write data 64, address 8, chip enables 4, write enables 4
+     - 160 for both
+   * - Tag macros
+     - Write data 34, address 8, chip enables 2, write enables 2
+     - 46
+   * - Retire queue
+     - Write data 128, two addresses of 6, two enables
+     - 142
+   * - Total
+     -
+     - about 620
+
+The kit's delay cells HB1xp67 to HB4xp67 are kept out of synthesis and freed for hold repair only. One
+HB4xp67 (0.102 um2, about 30 ps at FF) covers a chain, so the macro inputs need about 63 um2. Scan shift paths
+between neighbouring flops add a similar amount. The specification's limit is under 10% of cell area, or about
+700 um2 at the estimate, and the plan uses about 2% (an estimate).
+
+Verification
+------------
+
+The specification in *Interface and behaviour* and the reference model come before the RTL. The reference model
+(``model/frp_model.py``) is a transaction-level Python model of the block at its ports. It holds the BTB, the
+footprint store in its macro words, the builder, the close filter, the recent-replay list, the replay buffer, the
+update engine, snoops, epochs and the registers. Each point where cycle timing would decide an order, such as a
+store-port grant, a replay insertion or a drain, is an explicit call, so each order that the specification leaves
+free can be tried in turn. It does not count ``RETIRE_STALLS``, which is a cycle count. Its own tests work the
+review cases that show at transaction level and check each field against the word formats.
+
+The self-checking top-level testbench is written from the specification by someone other than the RTL's author.
+It runs in the simulator once for each entry below, and each review case that a run covers prints
+``CASE <id> passed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=basic``
+     - Lookups, captures, closes, replays, drains and the counters in ordinary traffic
+   * - ``+test=axi``
+     - The register map, byte strobes, unmapped addresses, a read and a write in one AXI cycle, the counter
+       clear, and AXI transfers on the ``axi_phase`` edges
+   * - ``+test=reset_core``
+     - A core reset in mid-traffic, no handshake at or after the reset edge, an access in the first cycle after
+       the reset ends, and records offered during the init sweep
+   * - ``+test=reset_axi``
+     - An AXI reset in mid-traffic, the epoch change that it causes, ``axi_phase`` through the reset, and an AXI
+       access in the first AXI cycle after it
+   * - ``+test=reset_joint``
+     - Both resets together in either release order, the divider phase and the first AXI cycle after release
+   * - ``+test=snoop``
+     - A snoop at each stage of a close and of a replay of its region, and a full snoop table
+   * - ``+test=epoch``
+     - ``EPOCH`` writes at each stage of a replay, a close and a sweep, and an AXI reset during a sweep
+   * - ``+test=contention``
+     - Store-port round robin, bank conflicts between lookups and the update engine, insertion during a drain,
+       and resolve updates meeting drains
+   * - ``+test=review``
+     - The directed review cases that need no other setting
+   * - ``+test=workload``
+     - Sustained traffic with a loop that calls across regions. It prints the throughput and latency figures
+       and gives the activity for power.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random traffic on all ports
+
+The workload prints ``FIGURE lookup_rate_pct``, ``FIGURE retire_rate_pct``, ``FIGURE lookup_latency_cycles`` and
+``FIGURE replay_latency_cycles``. The two rates are lookups completed and retire records accepted per 100 cycles
+while each port is offered one transfer a cycle, and the goal for both is 100. The latency goals are the four
+and seven cycles of *Interface and behaviour*.
+
+All runs together must reach the sign-off coverage bar of 90% of RTL lines and branches, counted from RTL freeze.
+From the first landing whose testbench passes, the runs must catch the sign-off share of mutants (26 of 30 drawn
+over all modules and 14 of 20 in control logic). A survivor is answered with a better test.
+
+The sign-off command checks the rest of the function, timing and layout. Scripts of the project, still to be
+written, cover what it does not measure:
+
+* a scan shift simulation through each chain,
+* a short four-state simulation after a joint reset in which no control output is unknown,
+* the 80 ps skew at flops and macro clock pins,
+* insertion delay of both clocks,
+* hold-buffer area against cell area,
+* the SLVT share of cells,
+* utilization over the L and the floorplan targets (outline, keep-outs, pin sides, macro orientation, chains
+  and routing layers), which CI runs on the placed design.
+
+Flat timing across a hierarchy does not apply, because the block is one flat level.
