@@ -46,7 +46,8 @@ phase.
 
 ``rst_core_n`` is registered on the core clock and ``rst_axi_n`` on the AXI clock, so the registered AXI reset
 changes only at AXI edges, and an AXI reset is always released at an edge followed by a full 2.5 ns AXI cycle.
-The logic of a domain is reset at the first edge of that domain at which its registered reset is low. Each ready
+The logic of a domain is reset at the first edge of that domain at which its registered reset is low. Each reset
+input must be held low for at least four core cycles, so that the AXI reset is sampled at an AXI edge. Each ready
 output is its ready state ANDed with its domain's registered reset, so ready falls one edge before the logic
 resets and no transfer completes at or after that edge while the reset lasts.
 
@@ -55,8 +56,8 @@ Core reset
    buffer, the BTB update engine, the snoop table and every event counter. The AXI registers (``CTRL``, ``EPOCH``)
    keep their values. When the reset ends, the init sweep writes zero to all 256 rows of both tag macros and of the
    eight BTB macros, one row a cycle, which takes 256 cycles. ``fetch_ready`` stays low until the sweep ends.
-   ``retire_ready`` and ``snoop_ready`` rise in the first cycle after the reset, and records and snoops accepted
-   during the sweep wait in their queues. Footprint slot words are not cleared, since a tag word with its valid bit
+   ``retire_ready`` and ``snoop_ready`` rise in the first cycle after the reset, and records and snoops accepted during the sweep wait in their queues: capture consumes no
+   record until the sweep ends. Footprint slot words are not cleared, since a tag word with its valid bit
    clear marks them unused. The core copy of the epoch is loaded from ``EPOCH`` during the reset, so a core reset
    alone never starts an epoch sweep.
 
@@ -239,7 +240,8 @@ bits 20:12), in a tag word and a slot word.
        delta (form 1)
 
 A branch is stored region-relative when its target lies in its own region. Otherwise it is stored as a delta when
-the delta lies from -32,768 to 32,767. Otherwise it is dropped and counted in ``DROPPED``.
+the delta lies from -32,768 to 32,767. Otherwise it is dropped and counted in ``DROPPED``, whether or not its offset is already stored or the footprint
+is full. The delta is taken modulo 2^48.
 
 The tag word of index i is row i[7:0] of tag macro i[8]. The slot word is row i[5:0] of slot macro i[8:6].
 
@@ -259,7 +261,9 @@ Close
 Close filter
    Four entries, each a region with the offsets stored for it, replaced oldest first. After every close that
    reads the store, the entry of its region is set to the footprint as written or as found. A close whose region
-   has an entry, and whose every offset is in it or whose entry has eight offsets, makes no access. When a tag word
+   has an entry, and whose every offset is in it or whose entry has eight offsets, makes no access.
+   The filter is consulted when the close reaches the store port, not when it is built, so that a decrement or
+   clear granted ahead of it is seen. Updating an entry does not change its age. When a tag word
    is cleared or replaced for any reason (a decrement to zero, a snoop clear, a close that replaces another
    region, a sweep), every filter entry with that index is removed, except the region that a close has just
    written.
@@ -332,7 +336,7 @@ BTB update engine
    equal the branch's.
 
    A resolve update writes the matching way, else the lowest invalid way, else the bank's round-robin victim, with
-   origin 0. A drain that finds a matching way writes nothing, because the live entry is newer than the footprint.
+   origin 0. Each bank's victim pointer advances when its victim is written. A drain that finds a matching way writes nothing, because the live entry is newer than the footprint.
    Otherwise it writes the lowest invalid way, else the victim, with origin 1. Either way the drained entry leaves
    the buffer when the drain ends, and ``DRAINS`` counts.
 
@@ -417,7 +421,7 @@ data read.
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 capture enable, bit 1 replay enable.
+     - Bit 0 capture enable, bit 1 replay enable. Other bits read zero.
    * - 0x004
      - ``EPOCH``
      - RW
@@ -567,7 +571,7 @@ Orders at shared resources
      - The read returns the old value.
    * - ``EPOCH``
      - write during a sweep
-     - The sweep restarts.
+     - A write that changes the value restarts the sweep. A write of the same value does nothing.
    * - Retire record and snoop
      - accepted at the same edge
      - The record counts as older than the snoop.
