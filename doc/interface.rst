@@ -262,8 +262,9 @@ Close filter
    Four entries, each a region with the offsets stored for it, replaced oldest first. After every close that
    reads the store, the entry of its region is set to the footprint as written or as found. A close whose region
    has an entry, and whose every offset is in it or whose entry has eight offsets, makes no access.
-   The filter is consulted when the close reaches the store port, not when it is built, so that a decrement or
-   clear granted ahead of it is seen. Updating an entry does not change its age. When a tag word
+   The filter is consulted when the close is built, and is trusted only when no operation that can clear or
+   replace a tag word is queued or in flight, apart from a close of the same region. Otherwise the close reads the
+   store and writes only if it adds an offset. Updating an entry does not change its age. When a tag word
    is cleared or replaced for any reason (a decrement to zero, a snoop clear, a close that replaces another
    region, a sweep), every filter entry with that index is removed, except the region that a close has just
    written.

@@ -356,6 +356,7 @@ module frp #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .ctrl_capture    (ctrl_capture),
+    .init_busy       (init_busy),
     .head_valid      (head_valid),
     .head_pc         (head_pc),
     .head_target     (head_target),

@@ -2,6 +2,7 @@ module frp_capture (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               ctrl_capture,
+  input  logic               init_busy,
 
   input  logic               head_valid,
   input  logic [47:0]        head_pc,
@@ -129,9 +130,9 @@ module frp_capture (
   logic [1:0][35:0]  queue_region;
   logic [1:0][255:0] queue_slots;
 
-  assign head_pop = head_valid && (queue_valid == 2'b00
-                                   || (!queue_valid[1] && !(decrement && closing))
-                                   || (!decrement && !closing));
+  assign head_pop = head_valid && !init_busy && (queue_valid == 2'b00
+                                                 || (!queue_valid[1] && !(decrement && closing))
+                                                 || (!decrement && !closing));
 
   // close filter
   logic [3:0]             filter_valid;
