@@ -1,0 +1,77 @@
+include = "signoff/frp.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/flow/synth/frp.v"
+def = "build/flow/7_place.def"
+
+[power]
+mode = "func"
+sources.VDD = [["M9", 7.500, 12.500], ["M9", 7.500, 62.500], ["M9", 7.500, 112.500], ["M9", 17.500, 12.500], ["M9", 17.500, 62.500], ["M9", 17.500, 112.500], ["M9", 57.500, 12.500], ["M9", 57.500, 62.500], ["M9", 57.500, 112.500], ["M9", 67.500, 12.500], ["M9", 67.500, 62.500], ["M9", 67.500, 112.500], ["M9", 107.500, 12.500], ["M9", 107.500, 62.500], ["M9", 107.500, 112.500], ["M9", 107.500, 162.500], ["M9", 107.500, 212.500], ["M9", 117.500, 12.500], ["M9", 117.500, 62.500], ["M9", 117.500, 112.500], ["M9", 117.500, 162.500], ["M9", 117.500, 212.500], ["M9", 157.500, 12.500], ["M9", 157.500, 62.500], ["M9", 157.500, 112.500], ["M9", 157.500, 162.500], ["M9", 157.500, 212.500], ["M9", 167.500, 12.500], ["M9", 167.500, 62.500], ["M9", 167.500, 112.500], ["M9", 167.500, 162.500], ["M9", 167.500, 212.500], ["M9", 207.500, 12.500], ["M9", 207.500, 62.500], ["M9", 207.500, 112.500], ["M9", 207.500, 162.500], ["M9", 207.500, 212.500], ["M9", 217.500, 12.500], ["M9", 217.500, 62.500], ["M9", 217.500, 112.500], ["M9", 217.500, 162.500], ["M9", 217.500, 212.500]]
+sources.VSS = [["M9", 32.500, 37.500], ["M9", 32.500, 87.500], ["M9", 32.500, 137.500], ["M9", 42.500, 37.500], ["M9", 42.500, 87.500], ["M9", 42.500, 137.500], ["M9", 82.500, 37.500], ["M9", 82.500, 87.500], ["M9", 82.500, 137.500], ["M9", 82.500, 187.500], ["M9", 92.500, 37.500], ["M9", 92.500, 87.500], ["M9", 92.500, 137.500], ["M9", 92.500, 187.500], ["M9", 132.500, 37.500], ["M9", 132.500, 87.500], ["M9", 132.500, 137.500], ["M9", 132.500, 187.500], ["M9", 142.500, 37.500], ["M9", 142.500, 87.500], ["M9", 142.500, 137.500], ["M9", 142.500, 187.500], ["M9", 182.500, 37.500], ["M9", 182.500, 87.500], ["M9", 182.500, 137.500], ["M9", 182.500, 187.500], ["M9", 192.500, 37.500], ["M9", 192.500, 87.500], ["M9", 192.500, 137.500], ["M9", 192.500, 187.500]]
+
+[[fault]]
+name = "constraint_matches_nothing"
+build = '''echo 'set_input_delay -clock core_clk 0 [get_ports no_such_port]' >> constraints/func.sdc'''
+command = "make floorplan"
+says = "constraint matches nothing"
+
+[[fault]]
+name = "unconstrained_endpoint"
+build = '''sed -i '/set_output_delay .*fetch_out/d' constraints/func.sdc'''
+command = "make floorplan"
+says = "constraints leave gaps"
+
+[[fault]]
+name = "macro_pins_against_notch"
+build = '''sed -i '/put \$inst \$notch/s/ MY$/ R0/' flow/macros.tcl'''
+command = "make floorplan"
+says = "illegal macro placement"
+
+[[fault]]
+name = "unconnected_supply"
+build = '''sed -i 's/{^VSS\$}/{^VSS_NONE$}/' flow/setup.tcl'''
+command = "make floorplan"
+says = "is unconnected"
+
+[[fault]]
+name = "port_without_pin"
+build = '''sed -i 's/^PINS_EAST  = snoop_\* /PINS_EAST  = /' flow/config.mk'''
+command = "make floorplan"
+says = "has no pin"
+
+[[fault]]
+name = "flop_without_scan"
+build = '''sed -i 's/DFF(H|L)QN/DFF(L)QN/' flow/scan.tcl'''
+command = "make floorplan"
+says = "has no scan twin"
