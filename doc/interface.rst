@@ -297,7 +297,7 @@ From the edge that accepts a region-entry lookup to the edge that accepts the fi
 footprint takes at most 7 cycles when the store port is free (``replay_latency_cycles``).
 
 Replay buffer
-   ``REPLAY_ENTRIES`` entries (24 in this build), written in circular order. The write pointer skips an entry that
+   ``REPLAY_ENTRIES`` entries (32 in this build), written in circular order. The write pointer skips an entry that
    a drain holds. An entry leaves the buffer when its drain ends, when a snoop clear of its region is granted, or
    at an epoch change.
 

@@ -1,5 +1,5 @@
 module frp #(
-  parameter int REPLAY_ENTRIES = 24
+  parameter int REPLAY_ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_core_n,

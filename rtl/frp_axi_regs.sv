@@ -1,5 +1,5 @@
 module frp_axi_regs #(
-  parameter int REPLAY_ENTRIES = 24
+  parameter int REPLAY_ENTRIES = 32
 ) (
   input  logic              axi_clk,
   input  logic              axi_rst_n,

@@ -1,5 +1,5 @@
 module frp_replay_buffer #(
-  parameter int REPLAY_ENTRIES = 24
+  parameter int REPLAY_ENTRIES = 32
 ) (
   input  logic                clk,
   input  logic                rst_n,
