@@ -125,6 +125,19 @@ module frp_replay_buffer #(
     end
   end
 
+  // drained entry
+  // The BTB write of a drain lands one edge after the drain ends, so the entry stays searchable for that
+  // cycle, to avoid a lookup that finds it in neither place.
+  logic [REPLAY_ENTRIES-1:0] leaving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaving <= '0;
+    end else begin
+      leaving <= {REPLAY_ENTRIES{drain_done}} & held;
+    end
+  end
+
   // drain offer
   logic [REPLAY_ENTRIES-1:0] first_valid;
   logic                      lower_valid;
@@ -139,7 +152,7 @@ module frp_replay_buffer #(
 
   // An entry is offered only in a cycle without insertion or removal. The entry taken at an edge can then
   // be neither overwritten nor removed at that edge.
-  assign drain_valid = |entry_valid && insert_valid == 2'b00 && !clear_valid && !epoch_change;
+  assign drain_valid = |entry_valid && insert_valid == 2'b00 && !clear_valid && !epoch_change && !(|leaving);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,7 +242,7 @@ module frp_replay_buffer #(
     end else if (epoch_change) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~cleared & ~({REPLAY_ENTRIES{drain_done}} & held)) | write_zero | write_one;
+      entry_valid <= (entry_valid & ~cleared & ~leaving) | write_zero | write_one;
     end
   end
 

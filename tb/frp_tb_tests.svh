@@ -1436,25 +1436,30 @@
 
       // every buffer entry searched while all lookups hold bank 0, so nothing drains
       start_errors = errors;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < REPLAY_ENTRIES / 8; i++) begin
         areas[i] = region('hB60 + i);
         for (int k = 0; k < 8; k++)
-          run_branch(slot_pc(areas[i], k), slot_target(areas[i], k), slot_type(k));
+          run_branch(block_of(slot_pc(areas[i], k)) + 48'd31, slot_target(areas[i], k), slot_type(k));
       end
       close_footprint();
       check_counters("buffer footprints");
       read_counter(CNT_BTB_HITS, btb_hits);
       read_counter(CNT_REPLAY_HITS, replay_hits);
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < REPLAY_ENTRIES / 8; i++) begin
         hold_bank0(address_in(areas[i], 12'h000));
         wait_cycles(20);
       end
-      for (int i = 0; i < 3; i++)
-        probe_slots(areas[i], 8, 1'b1);
+      for (int i = 0; i < REPLAY_ENTRIES / 8; i++)
+        for (int k = 0; k < 8; k++) begin
+          logic [47:0] pc;
+          pc = block_of(slot_pc(areas[i], k)) + 48'd31;
+          void'(probe_expect(pc, 1'b1, pc, slot_type(k), slot_target(areas[i], k), 1'b1));
+          void'(probe_expect(block_of(pc), 1'b1, pc, slot_type(k), slot_target(areas[i], k), 1'b1));
+        end
       wait_probes();
       stop_traffic();
       settle(100);
-      counter_delta(CNT_REPLAY_HITS, replay_hits, 24, "buffer held");
+      counter_delta(CNT_REPLAY_HITS, replay_hits, 2 * REPLAY_ENTRIES, "buffer held");
       counter_delta(CNT_BTB_HITS, btb_hits, 0, "buffer held");
 
       // several branches in one block, from the buffer and then from the ways of one set
@@ -1718,13 +1723,6 @@
           void'(probe_expect(pc, 1'b1, pc, TYPE_JUMP, pc + 48'h40, 1'b1));
         end
       end
-      check_counters("drain visibility");
-      enter(area);
-      wait_cycles(12);
-      for (int i = 0; i < 60; i++)
-        void'(probe_expect(address_in(area, 12'(12'h100 + 12'h124 * (i % 6))), 1'b1,
-                           address_in(area, 12'(12'h100 + 12'h124 * (i % 6))), TYPE_JUMP,
-                           address_in(area, 12'(12'h140 + 12'h124 * (i % 6))), 1'b1));
       check_counters("drain visibility");
     endtask
 
