@@ -171,8 +171,9 @@ Retire stream
      - The retire queue has room. Low during core reset.
 
 Records enter a 64-entry queue and leave it at one a cycle in order. The queue is full at 64 records, and
-``retire_ready`` is low only then or in reset. Capture never waits for the BTB. It waits only when its queue of
-store operations is full (two closes and decrements).
+``retire_ready`` is low only then or in reset. Capture never waits for the BTB. A record
+waits only when it needs store operations (a close, a decrement or both) and the two-entry queue of store operations
+has no room for them. A record that needs none is consumed even while that queue is full.
 
 .. list-table:: Branch types
    :header-rows: 1

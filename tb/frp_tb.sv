@@ -1239,8 +1239,7 @@ module frp_tb;
           if (request.id != 0) begin
             probe_seen[request.id] = seen;
             if (expected_exact.exists(request.id) && seen != expected_exact[request.id])
-              fail($sformatf({"probe %0d of %h: hit %0b offset %0d type %0d target %h replayed %0b, ",
-                              "expected hit %0b offset %0d type %0d target %h replayed %0b"},
+              fail($sformatf("probe %0d of %h: hit %0b offset %0d type %0d target %h replayed %0b, expected hit %0b offset %0d type %0d target %h replayed %0b",
                              request.id, request.address, seen.hit, seen.offset, seen.btype, seen.target, seen.replayed,
                              expected_exact[request.id].hit, expected_exact[request.id].offset,
                              expected_exact[request.id].btype, expected_exact[request.id].target,

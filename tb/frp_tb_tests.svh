@@ -1193,6 +1193,24 @@
       probe_slots(area, 3, 1'b1);
       wait_idle();
 
+      // snoops of other regions in every table entry, held there by an epoch sweep, while a footprint is open
+      set_epoch(4'h6);
+      area = region('h954);
+      for (int k = 0; k < 3; k++)
+        run_branch(slot_pc(area, k), slot_target(area, k), slot_type(k));
+      wait_idle();
+      read_counter(CNT_FP_WRITES, writes);
+      for (int i = 0; i < 4; i++)
+        snoop(region('h955 + i));
+      wait_idle();
+      wait_cycles(300);
+      close_footprint();
+      settle(100);
+      counter_delta(CNT_FP_WRITES, writes, 1, "close after snoops of other regions");
+      enter_and_wait(area);
+      probe_slots(area, 3, 1'b1);
+      wait_idle();
+
       // entries drained before the snoop stay in the BTB
       area = region('h960);
       build_footprint(area, 3);
@@ -1243,6 +1261,35 @@
       if (snoop_stalls == stalls)
         fail("snoop_ready never fell with eight snoops offered during an epoch sweep");
       check_counters("snoop table full", 300);
+
+      // two snoops queued during the init sweep, with records of the second one's region between them
+      area = region('h9C0);
+      core_reset_hold = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 8; i++)
+        retire_record(branch(address_in(region('h9C1), 12'(4 * i)), '0, TYPE_NONE));
+      core_reset_hold = 1'b0;
+      wait_idle();
+      snoop(region('h9C2));
+      wait_idle();
+      for (int i = 0; i < 24; i++)
+        retire_record(branch(address_in(region('h9C1), 12'(4 * i)), '0, TYPE_NONE));
+      for (int k = 0; k < 3; k++)
+        run_branch(slot_pc(area, k), slot_target(area, k), slot_type(k));
+      wait_idle();
+      snoop(area);
+      wait_idle();
+      close_footprint();
+      wait_fetch_ready();
+      settle(200);
+      forbid_region(area);
+      read_counter(CNT_FP_REPLAYS, replays);
+      enter_and_wait(area);
+      for (int k = 0; k < 3; k++)
+        void'(probe_expect(block_of(slot_pc(area, k)), 1'b0));
+      wait_idle();
+      counter_delta(CNT_FP_REPLAYS, replays, 0, "snoop behind an older snoop");
+      check_counters("snoop behind an older snoop");
     endtask
 
     task wait_epoch_effect(logic [3:0] value);
@@ -1334,6 +1381,23 @@
       enter_and_wait(late);
       counter_delta(CNT_FP_REPLAYS, replays, 1, "region entry after the epoch sweep");
 
+      // two closes wait for the sweep, and records of the open region that need no store operation keep flowing
+      epoch = epoch + 4'd1;
+      wait_epoch_effect(epoch);
+      read_counter(CNT_RETIRE_STALLS, stalls);
+      area = region('hAC2);
+      run_branch(address_in(region('hAC0), 12'h100), address_in(region('hAC0), 12'h800), TYPE_JUMP);
+      run_branch(address_in(region('hAC1), 12'h100), address_in(region('hAC1), 12'h800), TYPE_JUMP);
+      for (int i = 0; i < 100; i++)
+        run_branch(address_in(area, 12'(12'h100 + 4 * (i % 8))), address_in(area, 12'h800), TYPE_COND);
+      retire_must_flow = 1'b1;
+      wait_idle();
+      retire_must_flow = 1'b0;
+      axi_read(REG_STATUS, data);
+      expect_value("STATUS after records passed the waiting closes", data, 2);
+      counter_delta(CNT_RETIRE_STALLS, stalls, 0, "records behind closes waiting for the sweep");
+      check_counters("records behind closes waiting for the sweep", 300);
+
       // the same value again is no change
       wait_epoch_effect(epoch);
       axi_read(REG_STATUS, data);
@@ -1358,6 +1422,34 @@
       enter_and_wait(area);
       void'(probe_expect(block_of(slot_pc(area, 0)), 1'b0));
       check_counters("after the wrap");
+    endtask
+
+    function logic [47:0] block_target(logic [47:0] block, int offset);
+      return {block[47:12], 12'(12'h800 + 16 * offset)};
+    endfunction
+
+    // Four footprints of one region, each invalidated by confidence before the next is written, are replayed
+    // into one bank-0 block. Every lookup stays in bank 0 meanwhile, so nothing drains.
+    task fill_buffer_block(logic [47:0] block, logic [47:0] away, bit falling);
+      logic [47:0] miss_pc;
+      miss_pc = block + 48'h24;
+      for (int part = 0; part < 4; part++) begin
+        if (part != 0)
+          repeat (3)
+            retire_record(branch(miss_pc, far_target(miss_pc), TYPE_IND_JUMP, 1'b1, 1'b1));
+        for (int k = 0; k < 8; k++) begin
+          int offset;
+          offset = falling ? 31 - 8 * part - k : 8 * part + k;
+          run_branch(block + 48'(offset), block_target(block, offset), slot_type(offset));
+        end
+        close_footprint();
+        wait_idle_retire_plain();
+        wait_cycles(40);
+        hold_bank0(away);
+        wait_cycles(24);
+        hold_bank0(block);
+        wait_cycles(24);
+      end
     endtask
 
     task test_contention();
@@ -1488,6 +1580,22 @@
       end
       if (errors == start_errors)
         $display("buffer search checks passed");
+
+      // a buffer full of one block, filled in rising and then in falling offset order
+      start_errors = errors;
+      for (int fill = 0; fill < 2; fill++) begin
+        logic [47:0] block;
+        block = address_in(region('hB70 + 4 * fill), 12'h340);
+        fill_buffer_block(block, address_in(region('hB78), 12'h000), fill == 1);
+        for (int offset = 0; offset < 32; offset++)
+          void'(probe_expect(block + 48'(offset), 1'b1, block + 48'(offset), slot_type(offset),
+                             block_target(block, offset), 1'b1));
+        wait_probes();
+        stop_traffic();
+        check_counters("buffer of one block", 300);
+      end
+      if (errors == start_errors)
+        $display("buffer of one block passed");
 
       // store port shared by closes, decrements, replays and snoop clears
       random_program(6, 16);
@@ -1707,6 +1815,40 @@
       end
       if (errors == start_errors)
         $display("close filter sequences passed");
+
+      // a close whose offset another region has just stored, once for each of four filter entries in turn
+      start_errors = errors;
+      begin
+        logic [35:0] areas[4];
+        logic [11:0] visits[$];
+        int          owner[$];
+        for (int i = 0; i < 4; i++)
+          areas[i] = region('hC70 + 5 * i);
+        owner = '{0, 1, 2, 3, 0, 1, 2, 3, 0};
+        visits = '{12'h104, 12'h208, 12'h30C, 12'h410, 12'h520, 12'h520, 12'h520, 12'h520, 12'h410};
+        read_counter(CNT_FP_WRITES, writes);
+
+        // spaced so that each close has read the store before the next one is built
+        foreach (visits[i])
+          retire_record(branch(address_in(areas[owner[i]], visits[i]), address_in(areas[owner[i]], visits[i] + 12'h40),
+                               TYPE_JUMP), 16);
+        retire_record(branch(address_in(region(FLUSH_REGION), 12'h7E0), far_target(address_in(region(FLUSH_REGION), 12'h7E0)),
+                             TYPE_JUMP), 16);
+        settle(200);
+        counter_delta(CNT_FP_WRITES, writes, visits.size(), "closes after another region's close");
+        for (int i = 0; i < 4; i++) begin
+          enter(areas[i]);
+          settle(60);
+          foreach (visits[v])
+            if (owner[v] == i)
+              void'(probe_expect(address_in(areas[i], visits[v]), 1'b1, address_in(areas[i], visits[v]), TYPE_JUMP,
+                                 address_in(areas[i], visits[v] + 12'h40), 1'b1));
+          wait_idle();
+        end
+        check_counters("closes after another region's close");
+      end
+      if (errors == start_errors)
+        $display("close filter refresh passed");
 
       // replayed entries stay searchable while they drain, probed alternately in the two banks
       for (int phase = 0; phase < 4; phase++) begin
