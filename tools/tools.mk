@@ -32,3 +32,8 @@ define LEC_RUN
 	  || (tail -5 $(CURDIR)/$(LOGS)/lec.log; exit 1)
 	grep -m1 "Verdict" $(LOGS)/lec.log | sed 's/.*Verdict/Verdict/'
 endef
+
+# simulation
+# The scan shift and four-state checks fill in the file list and the top. Runs are four-state and read the
+# cell models without their timing blocks.
+SIM_RUN = poppy sim -nospecify --threads 4 -f {files} --top {top}
