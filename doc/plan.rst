@@ -588,16 +588,54 @@ All runs together must reach the sign-off coverage bar of 90% of RTL lines and b
 From the first landing whose testbench passes, the runs must catch the sign-off share of mutants (26 of 30 drawn
 over all modules and 14 of 20 in control logic). A survivor is answered with a better test.
 
-The sign-off command checks the rest of the function, timing and layout. Scripts of the project, still to be
-written, cover what it does not measure:
+Own checks
+~~~~~~~~~~
 
-* a scan shift simulation through each chain,
-* a short four-state simulation after a joint reset in which no control output is unknown,
-* the 80 ps skew at flops and macro clock pins,
-* insertion delay of both clocks,
-* hold-buffer area against cell area,
-* the SLVT share of cells,
-* utilization over the L and the floorplan targets (outline, keep-outs, pin sides, macro orientation, chains
-  and routing layers), which CI runs on the placed design.
+The sign-off command checks the rest of the function, timing and layout. The project's own scripts cover the
+targets that it does not measure. Each is a make target that prints one PASS or FAIL line and exits non-zero on
+a miss or when it cannot run. ``make own-checks`` runs them all on the latest stage under ``build/flow``, and
+each has a failing case in ``tests/test_own_checks.py`` or in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``clock-report``
+     - Skew within each clock over its flop and macro clock pins at the slow and fast corners, and insertion
+       delay at the slow corner. It writes the macro clock arrivals at both corners for hand-off.
+     - Skew 80 ps. Insertion 350 ps for ``core_clk``, 420 ps for ``axi_clk``.
+   * - ``hold-area``
+     - Area of the delay cells HB1xp67 to HB4xp67 and of the buffers that hold repair names ``hold*``, as a
+       share of standard-cell area
+     - Under 10%
+   * - ``slvt-share``
+     - SLVT cells as a share of standard cells
+     - At most 35%
+   * - ``utilization``
+     - The floorplan check on the latest layout. It also gives that layout's utilization over the L and
+       requires the outline of the floorplan.
+     - Outline unchanged
+   * - ``scan-shift``
+     - A pseudo-random pattern shifted through all 16 chains at 100 MHz with ``scan_en`` high, on the netlist
+       written from the latest layout. Chain order, length and polarity are traced from that netlist.
+     - Every bit arrives at its ``scan_out`` after exactly the traced length, with the traced polarity
+   * - ``four-state``
+     - The RTL, the synthesized netlist and the netlist of the latest layout, run in four states from an
+       unknown start through the power-up sequence below, with traffic on every port
+     - No unknown bit on a ready, valid, ``axi_phase``, ``fetch_pred_*`` or ``s_axi_*`` output in any of the
+       800 cycles after the reset
+
+A sink's arrival is the mean of the early and late derated arrivals of the rising edge, counted from the
+``clk`` port, and the skew of a clock is its latest arrival less its earliest. A macro clock pin adds the internal
+clock delay that its Liberty states as a clock-tree-path arc. The kit's views of the four macros state none, so
+the check counts 0 ps for them and says so in its report. Standard cells are all instances other than macros,
+taps, fill and decaps. Tie cells are counted.
+
+The power-up sequence holds both resets high for two cycles, asserts both for eight and releases them together,
+as *Interface and behaviour* requires for four-state simulation. The 800 cycles include the init sweep, an
+``EPOCH`` write with its sweep, a counter clear and two snoops.
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.

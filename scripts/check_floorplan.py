@@ -35,6 +35,18 @@ def check_utilization(floorplan, config, faults, notes):
         faults.append(f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * target:.0f}%")
 
 
+def check_layout_utilization(layout, floorplan, faults, notes):
+    if layout.die_polygon != floorplan.die_polygon:
+        faults.append("the outline is not the one of the floorplan")
+    cells = sum(c.area for c in layout.components.values() if not c.is_macro and not c.is_physical)
+    macros = sum(c.area for c in layout.components.values() if c.is_macro)
+    taps = sum(c.area for c in layout.components.values() if c.is_physical and c.lef.kind == "CORE WELLTAP")
+    share = 100 * (cells + macros) / layout.die_area
+    with_taps = 100 * (cells + macros + taps) / layout.die_area
+    notes.append(f"utilization of this layout over the L: {share:.1f}% (cells {cells:.0f} um2, "
+                 f"macros {macros:.0f} um2), {with_taps:.1f}% with taps")
+
+
 def check_outline(layout, faults, notes):
     notch = layout.notch
     if notch is None:
@@ -253,6 +265,7 @@ def main():
     check_outline(placed, faults, notes)
     if placed.notch is not None:
         check_utilization(floorplan, config, faults, notes)
+        check_layout_utilization(placed, floorplan, faults, notes)
         check_placement(placed, config, faults, notes)
         check_macros(placed, config, faults)
         check_pins(placed, config, faults, notes)

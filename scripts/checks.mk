@@ -1,0 +1,101 @@
+# own checks
+# Each check prints one PASS or FAIL line and exits non-zero on a miss or when it cannot run. The layout
+# checks take the latest stage under $(B), or CHECK_DEF, CHECK_NETLIST and CHECK_FLOORPLAN.
+
+CHECKS          ?= build/checks
+CHECK_DEF       ?= $(shell ls -v $(B)/[0-9]*_*.def 2>/dev/null | tail -1)
+CHECK_NETLIST   ?= $(CHECKS)/layout.v
+CHECK_FLOORPLAN ?= $(B)/1_floorplan.def
+CELL_MODELS      = $(PLATFORM_DIR)/verilog/stdcell
+
+# netlist of the layout
+# The simulations take a netlist written from the same layout, so that it holds the clock tree, the hold
+# buffers and the stitched chains. It is written again when the layout or its choice changes.
+$(CHECKS)/layout.source: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CHECK_DEF)" | cmp -s - $@ || echo "$(CHECK_DEF)" > $@
+
+$(CHECKS)/layout.v: $(CHECK_DEF) $(CHECKS)/layout.source
+	@LAYOUT="$(CHECK_DEF)" NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl \
+	  > $(CHECKS)/write_netlist.log 2>&1 \
+	  || (tail -5 $(CHECKS)/write_netlist.log; echo "netlist of \"$(CHECK_DEF)\": FAIL"; rm -f $@; exit 1)
+
+# clock skew, insertion delay and macro clock arrivals
+# One timer session for each corner, then the judgement over both. A routed layout is timed with the
+# parasitics that the router wrote beside it, else with its wires extracted afresh.
+CLOCK_OUT     = $(CHECKS)/clock
+CLOCK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CLOCK_SESSION = LAYOUT=$(CHECK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(FUNC_SDC) \
+  openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
+
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/fast.txt
+	@echo "clock report on $(CHECK_DEF)"
+	@CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/slow.txt \
+	  $(CLOCK_SESSION) > $(CLOCK_OUT)/slow.log 2>&1 || tail -5 $(CLOCK_OUT)/slow.log
+	@CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/fast.txt \
+	  $(CLOCK_SESSION) > $(CLOCK_OUT)/fast.log 2>&1 || tail -5 $(CLOCK_OUT)/fast.log
+	@python3 scripts/clock_report.py --arrivals $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/fast.txt \
+	  --liberty $(MACRO_LIBS) --handoff $(CLOCK_OUT)/macro_clock_arrivals.tsv --report $(CLOCK_OUT)/clock_report.rpt
+
+# cell mix
+hold-area:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/hold_area.py --def "$(CHECK_DEF)" --report $(CHECKS)/hold_area.rpt
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/slvt_share.py --def "$(CHECK_DEF)" --report $(CHECKS)/slvt_share.rpt
+
+# utilization over the L
+# The floorplan check on the latest layout also gives that layout's utilization and holds it to the
+# outline of the floorplan.
+utilization:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --floorplan $(CHECK_FLOORPLAN) \
+	  --report $(CHECKS)/utilization.rpt || (echo "utilization: FAIL"; exit 1)
+
+# scan shift
+scan-shift: $(CHECK_NETLIST)
+	@python3 scripts/scan_shift.py --netlist "$(CHECK_NETLIST)" --chains $(SCAN_CHAINS) --kit $(CELL_MODELS) \
+	  --macros $(MACRO_MODELS) --bench tb/scan/frp_scan_tb.sv --simulator '$(SIM_RUN)' --out $(CHECKS)/scan
+
+# four states from power-up
+FOUR_STATE = python3 scripts/four_state.py --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
+  --bench tb/four_state/frp_four_state_tb.sv --simulator '$(SIM_RUN)'
+
+four-state-rtl:
+	@$(FOUR_STATE) --design design.json --out $(CHECKS)/four_state/rtl
+
+four-state-netlists: $(CHECK_NETLIST)
+	@$(FOUR_STATE) --netlist $(NETLIST) --out $(CHECKS)/four_state/synth
+	@$(FOUR_STATE) --netlist "$(CHECK_NETLIST)" --out $(CHECKS)/four_state/layout
+
+four-state: four-state-rtl four-state-netlists
+
+# all of them
+# Flat timing across a hierarchy is not among them, because the block is one flat level.
+OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF="$(CHECK_DEF)" || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "own checks: PASS"
+
+own-checks-help:
+	@echo "clock-report    skew within each clock at flops and macro clock pins, 80 ps, every corner;"
+	@echo "                insertion delay at the slow corner, core_clk 350 ps, axi_clk 420 ps;"
+	@echo "                macro clock arrivals in $(CLOCK_OUT)/macro_clock_arrivals.tsv"
+	@echo "hold-area       hold delay cells and hold repair buffers, under 10% of cell area"
+	@echo "slvt-share      SLVT cells, at most 35% of cells"
+	@echo "utilization     the floorplan check on the latest layout, with its utilization over the L"
+	@echo "scan-shift      a pattern through all $(SCAN_CHAINS) chains of the latest netlist, polarity and length"
+	@echo "four-state      no unknown control output after a joint reset, RTL and netlists"
+	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
+
+.PHONY: clock-report hold-area slvt-share utilization scan-shift four-state four-state-rtl four-state-netlists \
+  own-checks own-checks-help
