@@ -15,6 +15,7 @@ FUNC_SDC   = constraints/func.sdc
 SYNTH_DIR  = $(B)/synth
 NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 PLACED     = $(B)/7_place
+FINAL      = $(B)/11_final
 MACRO_MODELS = $(wildcard tb/macros/*.sv)
 
 export RTL_FILES FUNC_SDC SYNTH_DIR REPORTS OUTLINE_SIDE
@@ -66,8 +67,71 @@ $(B)/6_scan.odb: $(B)/5_grid.odb $(SETUP) $(call stamp,flow/scan.tcl)
 $(PLACED).odb: $(B)/6_scan.odb $(SETUP) $(call stamp,flow/place.tcl flow/stitch.tcl)
 	$(call run_stage,$<,flow/place.tcl)
 
+$(B)/8_cts.odb: $(PLACED).odb $(SETUP) $(call stamp,flow/cts.tcl flow/reports.tcl)
+	$(call run_stage,$<,flow/cts.tcl)
+
+$(B)/9_route.odb: $(B)/8_cts.odb $(SETUP) $(call stamp,flow/route.tcl flow/reports.tcl)
+	$(call run_stage,$<,flow/route.tcl)
+
+$(B)/10_eco.odb: $(B)/9_route.odb $(SETUP) $(call stamp,flow/eco.tcl flow/reports.tcl)
+	$(call run_stage,$<,flow/eco.tcl)
+
+$(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
+	$(call run_stage,$<,flow/final.tcl)
+
 floorplan: $(B)/6_scan.odb
 place: $(PLACED).odb
+cts: $(B)/8_cts.odb
+route: $(B)/9_route.odb
+eco: $(B)/10_eco.odb
+final: $(FINAL).odb
+
+# hand-off views
+# Each corner's Liberty is written in a session of its own.
+VIEWS       = $(B)/views
+CELL_GDS    = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+LIBS_slow   = $(SLOW_LIBS) $(MACRO_LIBS)
+LIBS_fast   = $(FAST_LIBS) $(MACRO_LIBS)
+VIEW_FILES  = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL).odb $(call stamp,scripts/gds.py)
+	mkdir -p $(@D)
+	python3 scripts/gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fake*' --out $@ \
+	  > $(LOGS)/gds.log 2>&1 || (tail -5 $(LOGS)/gds.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(call stamp,flow/views.tcl)
+	mkdir -p $(@D)
+	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ CORNER=$* CORNER_LIBS="$(LIBS_$*)"; \
+	  $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN).%: $(FINAL).odb
+	mkdir -p $(@D)
+	cp $(FINAL).$* $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(if $(wildcard scripts/clock_report.tcl),$(VIEWS)/macro_clock_arrivals.tsv)
+
+# The arrivals come from the clock report, which also judges skew and insertion delay. A miss there is
+# reported by that check and does not hold back the file.
+$(VIEWS)/macro_clock_arrivals.tsv: $(FINAL).odb
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory clock-report CHECK_DEF=$(FINAL).def || true
+	cp $(CLOCK_OUT)/macro_clock_arrivals.tsv $@
+
+# sign-off
+# The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
+SIGNOFF_OUT = build/signoff/full
+
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL).def \
+	  CHECK_NETLIST=$(FINAL).v || status=1;) \
+	exit $$status
 
 # checks
 check-floorplan: $(PLACED).odb
@@ -91,21 +155,23 @@ PICTURE = doc/images/layout.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(PLACED).odb $(call stamp,scripts/picture.tcl)
+$(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 	mkdir -p $(@D)
-	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(PLACED).def IMAGE=$@ \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(FINAL).def IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 	python3 -m pytest -q tests
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+include scripts/checks.mk
+
 clean:
 	rm -rf $(B)
 
-.PHONY: synth floorplan place check-floorplan early equivalence picture ci clean FORCE
+.PHONY: synth floorplan place cts route eco final views signoff check-floorplan early equivalence picture ci clean FORCE

@@ -4,6 +4,11 @@ set side [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set notch [expr {$side / 3.0}]
 set channel $::env(CHANNEL)
 
+# Macros stacked in a column stand two M4 tracks apart. Flush, a pin on the lowest track of the upper macro
+# lies 48 nm from the wide M4 obstruction of the lower one, and the kit asks 72 nm next to wide metal, also
+# between the two obstructions.
+set stack_gap 0.096
+
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,7 +38,7 @@ set slots [macros_of fakeram7_64x256]
 lassign [size_of [lindex $slots 0]] width height
 set index 0
 foreach inst $slots {
-  set y [expr {$side - ($index / 2 + 1) * $height}]
+  set y [expr {$side - ($index / 2 + 1) * $height - ($index / 2) * $stack_gap}]
   if {$index % 2 == 0} {
     put $inst [expr {$side - 2 * $width - $channel}] $y MY
   } else {
@@ -47,7 +52,7 @@ foreach inst $slots {
 set tags [macros_of fakeram7_256x34]
 lassign [size_of [lindex $tags 0]] width height
 foreach inst $tags index {1 0} {
-  put $inst $notch [expr {$side - ($index + 1) * $height}] MY
+  put $inst $notch [expr {$side - ($index + 1) * $height - $index * $stack_gap}] MY
 }
 
 # btb ways
@@ -60,7 +65,7 @@ set index 0
 foreach inst $ways {
   set bank [expr {$index / 4}]
   set way [expr {$index % 4}]
-  set y [expr {($way % 2) * $height}]
+  set y [expr {($way % 2) * ($height + $stack_gap)}]
   if {$way < 2} {
     put $inst [expr {$bank * $bank_width}] $y MY
   } else {

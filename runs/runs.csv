@@ -3,3 +3,13 @@ grid_notch_rows,power grid (failed),,,,,,,,grid_notch_rows.rst
 equivalence_ladder,equivalence (no verdict),,,,,,,,equivalence_ladder.rst
 first_placement,placement,100.7,0.0,-7.0,0.0997,,6279,48525,first_placement.rst
 replay_entries_32,placement,71.9,0.0,-7.7,0.0996,,7195,57552,first_placement.rst
+cts_leaf_buffers,clock tree,45.0,0.0,10.0,,,7345,59049,clock_tree.rst
+cts_delay_cells_free,clock tree,47.1,0.0,10.0,,,7292,58471,clock_tree.rst
+cts_hold_first,clock tree,43.3,0.0,10.0,,,7304,58734,clock_tree.rst
+cts_macro_buffers,clock tree,52.1,0.0,10.0,,,7302,58740,clock_tree.rst
+route_flush_macros,detailed route (13 violations),,,,225,13,7422,59504,first_route.rst
+route_reserve_25,routing,80.7,0.0,8.6,218,0,7378,59646,first_route.rst
+route_reserve_10,routing,66.2,0.0,8.6,13,0,7383,59666,first_route.rst
+eco_trial_margins,eco (trial),67.7,0.0,16.8,,0,7651,64010,first_route.rst
+route_incremental_after_repair,routing,103.5,0.0,8.9,37,0,7389,59705,first_route.rst
+route_full_after_repair,routing,88.4,0.0,8.5,4,0,7389,59705,first_route.rst
