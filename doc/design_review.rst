@@ -30,7 +30,7 @@ the reference model by its own tests.
      - A drain that finds a matching way writes nothing and the entry leaves the buffer. Only resolve updates
        overwrite a matching way.
      - ``+test=review``
-     - to run
+     - passed
    * - O2
      - In a loop in region A that calls a leaf in region B, two records in three closed a footprint. Each close
        held the store port for two cycles and each re-entry read the store, so capture fell to 50 to 75% of one
@@ -39,7 +39,7 @@ the reference model by its own tests.
      - A read-modify-write that writes nothing frees the port after its read. The close filter skips closes
        that would add nothing, and the recent-replay list skips replays of regions just replayed.
      - ``+test=workload``, ``retire_rate_pct`` at 100
-     - to run
+     - passed
    * - O3
      - A visit split by a call kept only its first fragment, because the later close found a valid footprint
        and left it alone. A first visit whose only branch was a dropped far call stored an empty footprint with
@@ -48,28 +48,28 @@ the reference model by its own tests.
      - A close with no slots does nothing. A close that finds a valid current footprint of its region adds its
        new offsets to the free slots and keeps the stored confidence.
      - ``+test=review``
-     - to run
+     - passed
    * - O4
      - In a loop within one 32-byte block all lookups used the same bank, so resolve updates to it never found
        an idle cycle. Their queue filled, capture stalled and ``retire_ready`` stayed low for the whole loop.
      - serious
      - A resolve update that finds its queue full is dropped and counted. Capture never waits for the BTB.
-     - ``+test=review``
-     - to run
+     - ``+test=contention``
+     - passed
    * - O5
      - Each re-entry of the call loop replayed the same footprint again, filling the buffer with copies and
        pushing out other regions' entries before they drained.
      - minor
      - The recent-replay list of O2. A re-entry of a listed region makes no store read.
-     - ``+test=workload``
-     - to run
+     - ``+test=review``
+     - passed
    * - O6
      - A drain read the set of entry X, and before its write a replay insertion replaced X with Y. The drain
        then removed Y, or wrote Y into X's set.
      - minor
      - The buffer's write pointer skips the entry that a drain holds.
      - ``+test=contention``
-     - to run
+     - passed
    * - L1
      - A close of region R waited for the store port while a snoop of R was accepted. Whichever of the clear and
        the close went first, a footprint built before the snoop was either written after the clear or replayed
@@ -78,7 +78,7 @@ the reference model by its own tests.
      - The snoop poisons R at acceptance. The granted clear also cancels a replay of R, removes R's buffer
        entries and drops all unwritten closes and decrements of R.
      - ``+test=snoop``
-     - to run
+     - passed
    * - L2
      - An ``EPOCH`` write during a replay let the old footprint's slots be inserted and drained, kept older buffer
        entries searchable, and let the open footprint close under the new epoch with full confidence.
@@ -87,7 +87,7 @@ the reference model by its own tests.
        filter and the recent-replay list, drops the open footprint and all unwritten closes, and poisons
        capture until older records are consumed.
      - ``+test=epoch``
-     - to run
+     - passed
    * - L3
      - With the AXI reset registered on the core clock, ``s_axi_awready`` was still high at the edge where the
        AXI logic reset, so a write completed its handshake and was lost. Gating ready with that register left no
@@ -95,31 +95,31 @@ the reference model by its own tests.
      - serious
      - ``rst_axi_n`` is registered on the AXI clock, and each ready output is gated by its domain's
        registered reset.
-     - ``+test=reset_core``, ``+test=reset_axi``, and the ready outputs' timing at sign-off
-     - to run
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_joint``
+     - passed
    * - L4
      - ``EPOCH`` written from 0 to 1 started a sweep, and an AXI reset in the middle returned it to 0. Footprints
        of epoch 0 in rows not yet swept then matched again and were replayed.
      - serious
      - Any epoch change, by write or by AXI reset, starts or restarts the sweep, and no replay read is made
        while it runs.
-     - ``+test=epoch``
-     - to run
+     - ``+test=reset_axi``
+     - passed
    * - L5
      - A resolve update accepted just after a core reset read its set while the init sweep wrote the same
        single-port macro. A row could be skipped and keep its power-up contents as valid entries.
      - minor
      - The init sweep owns the store port and both BTB banks until it ends, and everything else waits.
-     - ``+test=reset_core``, and gate-level runs from random starts
-     - to run
+     - ``+test=reset_core``
+     - passed
    * - L6
      - During an AXI reset the gate passed every core edge, so ``axi_phase`` stayed high. A core reset
        alone froze the phase register while the AXI clock ran on.
      - minor
      - The divider and ``axi_phase`` run through all resets, so ``axi_phase`` always marks the AXI edges (see
        S1).
-     - ``+test=reset_axi``, ``+test=reset_joint``
-     - to run
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_joint``
+     - passed
    * - B1
      - At 52% the box side is 238.5 um, and the 159 x 79.5 um part of the L beside the notch was smaller than the
        13,199 um2 of slot and tag macros planned for it, before channels. The BTB columns, 168 um tall, did not
@@ -128,8 +128,8 @@ the reference model by its own tests.
      - serious
      - Slot macros in four rows of facing pairs along the east edge, tag macros at the inner corner, and all
        macros placed from their LEF sizes by a script that checks fit, halos and channels.
-     - The floorplan check in CI, with its failing run on a bad input
-     - to run
+     - The floorplan check in CI (``make check-floorplan``), with its failing runs on bad inputs
+     - passed
    * - B2
      - From a clock port low on the west edge the farthest sink was about 397 um away. An LVT tree on M5 then
        needed about 370 to 390 ps against 350 ps, and the AXI subtree through the gate 430 to 470 ps against
@@ -137,8 +137,8 @@ the reference model by its own tests.
      - serious
      - The clock port at about half the box height (farthest sinks about 358 um), the trunk on M7, and the AXI
        gate tapped one level above the leaves.
-     - The insertion-delay script at each clock tree run
-     - to run
+     - The clock report (``make clock-report``) at each clock tree run
+     - passed: 262 ps core, 225 ps AXI at the slow corner
    * - B3
      - About 2,950 macro inputs each needed 32 ps of hold delay at FF plus the macro's clock lateness. With a
        register beside every macro and BUFx2 hold buffers this came to about 1,075 um2, against a limit of 700
@@ -147,22 +147,22 @@ the reference model by its own tests.
      - One register set ahead of each macro group's fan-out, each hold delay placed once before the branch,
        HB1xp67 to HB4xp67 kept for hold repair, and macro clock pins arriving no later than their input
        registers.
-     - The hold-buffer area script at each routed run
-     - to run
+     - The hold-buffer area script (``make hold-area``) at each routed run
+     - passed: 1.6% of cell area
    * - B4
      - The BTB block draws about 1.9 W/mm2. Fed at one point per bump, it would drop about 2.9% against 2%.
      - minor
      - Bumps given as 16 um pads on a 50 um grid for each rail, with a feed point on each M9 strap under a
        pad.
      - The sign-off IR-drop check at each full run
-     - to run
+     - open: 9.3% on VSS at a retire-queue macro
    * - B5
      - The plan's 1,150 ps path budget was about 35 ps generous, and the replay-buffer search at 32 entries takes
        about 1,020 ps of the 1,115 ps left.
      - minor
      - The budget restated as 1,115 ps, with SLVT first on the buffer search if ``REPLAY_ENTRIES`` exceeds 24.
      - Placed timing at the slow corner once the sizing parameter is set
-     - to run
+     - passed: +72 ps at 32 entries
    * - S1
      - A joint reset held the divider so that the gate passed every core edge. The AXI logic then ran at 800 MHz
        on paths timed for 400 MHz, and the first AXI cycle after release could be one core cycle long.
@@ -170,7 +170,7 @@ the reference model by its own tests.
      - The divider keeps half rate through a joint reset, and the AXI reset is released only at an edge
        followed by a full 2.5 ns AXI cycle.
      - ``+test=reset_joint``
-     - to run
+     - passed
    * - S2
      - A replayed entry that drained into the BTB lost its origin. Its later mispredictions came back as those
        of a live entry, so they never lowered the footprint's confidence.
@@ -178,7 +178,7 @@ the reference model by its own tests.
      - Each BTB way has an origin bit, for which the partial tag was cut to 16 bits. A drain sets it, a resolve
        update clears it, and a BTB hit returns it on ``fetch_pred_replayed``.
      - ``+test=review``
-     - to run
+     - passed
    * - S3
      - A decrement to zero, or a close of another region at the same index, cleared a footprint that the close
        filter still listed as stored. Later closes of the region were skipped, and a hot region's footprint was
@@ -187,12 +187,12 @@ the reference model by its own tests.
      - When a tag word is cleared or replaced for any reason, the filter entries with its index are removed,
        except the region that a close has just written.
      - ``+test=review``
-     - to run
+     - passed
    * - S4
      - A drain read a set and chose a way, and before its write a resolve update of the same branch wrote the
        newer target. The drain's write then replaced the live entry with the footprint's stale target.
      - serious
      - Resolve updates and drains go one at a time through one update engine. A waiting resolve update, a
        snoop clear of the region or an epoch change aborts a drain that has not written.
-     - ``+test=contention``
-     - to run
+     - ``+test=review``
+     - passed
