@@ -295,37 +295,48 @@ With the planning estimate of 7,000 um2 of standard cells, *A*\ :sub:`L` is 50,5
 238.5 um and the notch side *n* is 79.5 um. The first synthesis replaces the estimate with the real cell area,
 and the outline is fixed at RTL freeze.
 
-.. list-table:: Outline figures, pending until the first synthesis report is entered
+.. list-table:: Outline figures
    :header-rows: 1
 
    * - Figure
      - Planning estimate
      - First synthesis
      - RTL freeze
-   * - Standard-cell area (um2)
-     - 7,000
-     - pending
-     - pending
-   * - Cell count
-     - 50,000
-     - pending
-     - pending
    * - ``REPLAY_ENTRIES``
      - 24
-     - pending
-     - pending
-   * - L area (um2)
+     - 24 (16 and 32 tried)
+     - 32
+   * - Cell count after synthesis
+     - 50,000
+     - 40,970
+     - 49,314
+   * - Standard-cell area at the floorplan (um2)
+     - 7,000
+     - not recorded
+     - 5,915
+   * - L area from 52% (um2)
      - 50,558
-     - pending
-     - pending
-   * - Box side *s* (um)
+     - not recorded
+     - 48,472
+   * - Box side *s*, on the row grid (um)
      - 238.5
-     - pending
-     - pending
+     - 230.04
+     - 234.09
    * - Notch side *n* (um)
      - 79.5
-     - pending
-     - pending
+     - 76.68
+     - 78.03
+   * - Die area of the drawn L (um2)
+     - 50,558
+     - 47,039
+     - 48,709
+
+The first synthesis gave 36,407 cells at 16 replay entries, 40,970 at 24 and 49,314 at 32, so the parameter was
+set to 32, which comes nearest the planned 50,000 cells (the figures are those of the run record *First
+synthesis and placement*). The box side is rounded up to the row and site grid, so the drawn L is slightly
+larger than the 52% figure asks, and utilization at the floorplan is 51.7%. Placement, the clock tree, repair
+and fill raise the utilization of the final layout over the L to 54.8%. The outline is fixed at RTL freeze
+(``OUTLINE_SIDE`` in the flow settings).
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
