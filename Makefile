@@ -126,12 +126,14 @@ $(VIEWS)/macro_clock_arrivals.tsv: $(FINAL).odb
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
 SIGNOFF_OUT = build/signoff/full
 
+# The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
 signoff: views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	rm -f $(SIGNOFF_OUT).failed
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL).def \
-	  CHECK_NETLIST=$(FINAL).v || status=1;) \
-	exit $$status
+	  CHECK_NETLIST=$(FINAL).v || (mkdir -p $(dir $(SIGNOFF_OUT)); echo own-checks >> $(SIGNOFF_OUT).failed))
+	@if [ -e $(SIGNOFF_OUT).failed ]; then echo "failed: $$(cat $(SIGNOFF_OUT).failed)"; exit 1; fi
 
 # checks
 check-floorplan: $(PLACED).odb

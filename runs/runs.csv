@@ -13,3 +13,8 @@ route_reserve_10,routing,66.2,0.0,8.6,13,0,7383,59666,first_route.rst
 eco_trial_margins,eco (trial),67.7,0.0,16.8,,0,7651,64010,first_route.rst
 route_incremental_after_repair,routing,103.5,0.0,8.9,37,0,7389,59705,first_route.rst
 route_full_after_repair,routing,88.4,0.0,8.5,4,0,7389,59705,first_route.rst
+signoff_whole_stale_netlist,sign-off (failed: rtl gatesim structure ir record),93.5,,8.5,,0,7383,59666,first_signoff.rst
+signoff_whole_second,sign-off (failed: electrical ir record),106.1,,8.3,4,0,7389,59705,first_signoff.rst
+route_case_ports,routing,55.5,0.0,9.6,3,0,7370,59589,first_signoff.rst
+eco_slew,eco,55.5,0.0,9.6,,0,7370,59598,first_signoff.rst
+signoff_after_slew_fix,sign-off partial (slack electrical clocks pass),82.9,,8.9,3,0,7370,59598,first_signoff.rst

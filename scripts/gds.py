@@ -44,7 +44,10 @@ def main():
     if empty:
         sys.exit(f"gds: {len(empty)} cells without a layout: {' '.join(sorted(empty)[:20])}")
 
-    layout.write(args.out)
+    # Without time stamps the same layout streams to the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out}, top {top.name}, {len(top.called_cells())} cells")
 
 
