@@ -164,7 +164,7 @@ $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 
 # continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	python3 -m pytest -q tests
 	$(MAKE) place
 	$(MAKE) equivalence
