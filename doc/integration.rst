@@ -113,26 +113,35 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 30 50
 
    * - View
+     - File
      - Use
    * - Routed GDS
+     - ``frp.gds``
      - The layout, merged into the core's
    * - LEF abstract
+     - ``frp.lef``
      - The outline, pins and blockages for the core's floorplan and routing
    * - Liberty
-     - Timing at each corner, for timing at the core level
+     - ``frp_slow.lib``, ``frp_fast.lib``
+     - Timing at the slow and the fast corner, each written in a session of its own
    * - Netlist
+     - ``frp.v``
      - The routed netlist, for gate-level simulation, equivalence and timing
    * - SPEF
-     - Extracted parasitics at each corner, for flat timing
+     - ``frp.spef``
+     - Extracted parasitics of the routed layout, for flat timing
    * - SDC
+     - ``func.sdc``, ``shift.sdc``
      - Constraints for each mode, with a comment giving the reason for each exception
    * - Clock arrivals
+     - ``macro_clock_arrivals.tsv``
      - The clock arrival at each of the 22 macro clock pins at each corner
 
-The paths of these files in a build will be listed here once the hand-off target of the Makefile writes them.
+``make views`` writes every file into ``build/flow/views/`` from the final layout, and ``make signoff`` builds them
+before the whole sign-off run.
 
 The SDC has few exceptions. In the functional mode ``scan_en`` is held low by case analysis, the AXI clock is a
 generated clock on the gate's output pin, and the macros' delays carry a 10% derate because their views are
