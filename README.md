@@ -12,6 +12,10 @@ instruction TLB and L1-I tags.
 **The block is not signed off.** The whole sign-off run fails on static IR drop, and the items that stay
 open are listed in `signoff/pending` and below.
 
+The RTL is frozen at commit d196d97 (`runs/rtl_freeze.rst`). At that netlist 52% utilization gives a
+234.09 um x 234.09 um bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in
+`doc/plan.rst`.
+
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit that added them (records in `runs/`).
