@@ -45,6 +45,21 @@ Timing figures rest on the macros' typical-only views and are estimates for path
 | Static IR drop | VDD 3.6%, VSS 9.3% | The south edge lies 25 to 37 um from the nearest VSS bump row, and each retire-queue macro reaches the grid through one M5 strap of each net |
 | Sign-off record | none yet | `runs/signoff.csv` is written with `--record` once the layout is final |
 
+## Known weaknesses
+
+- The fakeram Liberty views state no internal clock delay, so the skew figure counts zero for the macros'
+  own clock paths. Every timing figure through a macro rests on its typical-only view.
+- The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT
+  and SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
+- In four-state simulation the AXI clock divider gets a known phase only if both reset inputs are high for two
+  core cycles before the first joint reset (the power-up rule of the interface chapter). In silicon it starts
+  in either phase.
+- Global routing leaves 3 to 4 gcell edges one track over the 25% reserve, in the slot-macro channel and at the
+  retire-queue pins. Detailed routing closes them with no violation.
+- M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
+- Layout repair moves most logic to RVT (about 80% of cells), where the plan expected LVT first. No target is
+  affected, and every flop and clock buffer is LVT or SLVT.
+
 ## Building and testing
 
 The test command, which CI runs, is
