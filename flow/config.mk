@@ -35,8 +35,9 @@ HOLD_CELLS     = HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*
 SYNTH_DONT_USE = $(DONT_USE) $(HOLD_CELLS) SDF* ICG* *_ASAP7_75t_R
 
 # floorplan
-# OUTLINE_SIDE, once set, freezes the bounding box side in um; empty derives it from the netlist.
-OUTLINE_SIDE  ?=
+# The bounding box side in um is frozen at the value that 52% utilization gave at RTL freeze. Set empty, it is
+# derived from the netlist again.
+OUTLINE_SIDE  ?= 234.09
 UTILIZATION    = 0.52
 MACRO_AREA     = 19290
 CHANNEL        = 14

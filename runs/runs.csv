@@ -18,3 +18,8 @@ signoff_whole_second,sign-off (failed: electrical ir record),106.1,,8.3,4,0,7389
 route_case_ports,routing,55.5,0.0,9.6,3,0,7370,59589,first_signoff.rst
 eco_slew,eco,55.5,0.0,9.6,,0,7370,59598,first_signoff.rst
 signoff_after_slew_fix,sign-off partial (slack electrical clocks pass),82.9,,8.9,3,0,7370,59598,first_signoff.rst
+grid_dense_all_macros,routing,61.6,0.0,9.4,71,0,7408,59717,grid_ir_drop.rst
+grid_btb_light,global route (failed: setup),-49.2,,,2,,,,grid_ir_drop.rst
+grid_dense_queue_btb_tags,routing,60.7,0.0,8.0,1,0,7433,59916,grid_ir_drop.rst
+signoff_ir_partial,sign-off partial (power ir slack electrical corners clocks pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
+signoff_whole_record,sign-off (pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
