@@ -410,14 +410,20 @@ Power grid
 ~~~~~~~~~~
 
 The standard-cell rows have VDD and VSS rails on M1 and M2. M8 and M9 carry a power mesh and nothing else, and
-signals route on M1 to M7. Over each macro, straps join its M4 power stripes and rise by via stacks to the mesh.
-The rails reach the mesh through via stacks where the M8 straps cross them.
+signals route on M1 to M7. The rails rise to the mesh through straps on M5 (5.4 um pitch), M6 (10.8 um) and M7
+(21.6 um). M8 runs east to west at a 5 um pitch with 1.5 um straps, and M9 north to south with 2.0 um straps,
+the widest that the rules allow.
+
+The retire-queue, tag and BTB macros have a dense grid of their own over them, with M5, M6 and M7 straps at
+1.08, 2.16 and 4.32 um pitch joining their M4 power stripes and rising by vias to M8. The slot macros draw the
+least power for their area and keep straps at the core pitch, because a dense grid over them takes the tracks
+at their pin edges.
 
 The mesh is fed from the bumps of the core's grid. Each rail has 16 um pads on a 50 um square grid, and the VDD
-and VSS grids are offset from each other by 25 um. The M9 straps run north to south in groups under the pad
-columns, alternating between VDD and VSS at a 25 um spacing, and at least two straps of each group lie under
-each of its pads. A feed point is placed on each M9 strap under a pad. The chip floorplan sets where the bump
-grid falls on the block, and the M9 groups follow it.
+and VSS grids are offset from each other by 25 um. Two M9 straps of each net lie under every pad, and a feed
+point is placed on each M9 strap under a pad. The chip floorplan sets where the bump grid falls on the block,
+and the M9 straps follow it. The lowest VSS bump row lies 37.5 um above the south edge, so M8 runs at half the
+M9 pitch to give the south edge VSS straps of its own from 5 um up.
 
 IR drop
 ~~~~~~~
@@ -432,6 +438,10 @@ channels it draws about 1.9 W/mm2 (an estimate). Fed at one point per bump, its 
 (*Design review*, B4). That drop is mostly the spreading resistance near each feed, which varies as ln(*p*/*r*)
 for a feed pitch *p* of 50 um and a feed radius *r*. Feeding all straps under a 16 um pad raises *r* from about
 1 um to about 8 um, which lowers ln(*p*/*r*) from 3.9 to 1.8 and the drop to about 1.4% (an estimate).
+
+On the routed layout the whole sign-off measures 1.23% on VDD and 1.51% on VSS, worst at a clock-tree buffer on
+VDD and at a retire-queue macro's clock buffer on VSS (run record *Grid: static IR drop*). The first grid, without
+the macro grids and with M8 at a 10 um pitch, measured 3.60% and 9.26%.
 
 Clock tree
 ----------

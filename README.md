@@ -9,8 +9,9 @@ instruction TLB and L1-I tags.
 
 ![Placed layout](doc/images/layout.png)
 
-**The block is not signed off.** The whole sign-off run fails on static IR drop, and the items that stay
-open are listed in `signoff/pending` and below.
+The whole sign-off gives **SIGNOFF PASS** on the final layout (`signoff run signoff/frp.toml --record`,
+report in `build/signoff/full`, record in `runs/grid_ir_drop.rst` and `runs/signoff.csv`), and the project's own
+checks pass on the same layout (`make own-checks`). `signoff/pending` is empty.
 
 The RTL is frozen at commit d196d97 (`runs/rtl_freeze.rst`). At that netlist 52% utilization gives a
 234.09 um x 234.09 um bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in
@@ -18,32 +19,27 @@ The RTL is frozen at commit d196d97 (`runs/rtl_freeze.rst`). At that netlist 52%
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that added them (records in `runs/`).
-Timing figures rest on the macros' typical-only views and are estimates for paths through the macros.
+Figures come from the recorded whole sign-off and the own checks on the final layout of commit 8f5ef53
+(`runs/grid_ir_drop.rst`), unless the last column names another run. Timing and power figures through the
+macros rest on their typical-only views and are estimates.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Check |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +82.9 ps (func), +5.3 ns (shift) | sign-off on the layout after the slew fix, `runs/first_signoff.rst` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.9 ps at FF, +28 ps at SS | same |
-| Skew at flops and SRAM clock pins, each domain | 80 ps | 42.5 ps core_clk, 1.9 ps axi_clk | `make clock-report` on the first final layout |
-| Insertion delay | 350 ps core, 420 ps AXI | 262 ps, 225 ps | same |
-| SLVT share of cells | 35% | 1.1% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.6% | `make hold-area` |
-| Static IR drop per rail | 2% | VDD 3.6%, VSS 9.3% (open) | second whole sign-off, `runs/first_signoff.rst` |
-| Starting utilization | 52% | 51.7% at the floorplan, 54.8% final over the L | `make check-floorplan` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +78.4 ps (func), +5.3 ns (shift) | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.1 ps (worst of both modes and corners) | sign-off `slack` |
+| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 40.7 ps (SS), 32.0 ps (FF); axi_clk 5.6 ps, 4.6 ps | `make clock-report` |
+| Insertion delay | 350 ps core, 420 ps AXI | 251.3 ps, 229.4 ps | `make clock-report` |
+| SLVT share of cells | 35% | 1.5% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.71% | `make hold-area` |
+| Static IR drop per rail | 2% | VDD 1.23%, VSS 1.51% | sign-off `ir` |
+| Starting utilization | 52% | 51.8% at the floorplan, 54.9% final over the L | `make check-floorplan`, `make utilization` |
 | Lookup rate, retire rate | 100 per 100 cycles | 100, 100 | bench `+test=workload` |
-| Lookup latency | at most 4 cycles | 4 | same |
-| Region entry to searchable slot 0 | at most 7 cycles | 6 | same |
-| Cells | about 50,000 | 49,314 after synthesis, 59,705 placed | `runs/first_placement.rst`, sign-off |
-| DRC, LVS | no marker | 0, clean | second whole sign-off |
-| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | `signoff run ... --only coverage,mutants` |
-
-## What is open
-
-| Item | Figure | Cause |
-| --- | --- | --- |
-| Static IR drop | VDD 3.6%, VSS 9.3% | The south edge lies 25 to 37 um from the nearest VSS bump row, and each retire-queue macro reaches the grid through one M5 strap of each net |
-| Sign-off record | none yet | `runs/signoff.csv` is written with `--record` once the layout is final |
+| Lookup latency | at most 4 cycles | 4 | bench `+test=workload` |
+| Region entry to searchable slot 0 | at most 7 cycles | 6 | bench `+test=workload` |
+| Cells | about 50,000 | 49,573 after synthesis, 59,939 placed | sign-off `size`, `placement` |
+| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` (`build/tb2/signoff`) |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | `make scan-shift`, `make four-state` |
 
 ## Known weaknesses
 
@@ -54,8 +50,12 @@ Timing figures rest on the macros' typical-only views and are estimates for path
 - In four-state simulation the AXI clock divider gets a known phase only if both reset inputs are high for two
   core cycles before the first joint reset (the power-up rule of the interface chapter). In silicon it starts
   in either phase.
-- Global routing leaves 3 to 4 gcell edges one track over the 25% reserve, in the slot-macro channel and at the
-  retire-queue pins. Detailed routing closes them with no violation.
+- Global routing leaves one gcell edge one track over the 25% reserve. Detailed routing closes it with no
+  violation.
+- Hold slack is thin: +4.1 ps on a shift-mode path into the AXI registers and +5.8 ps in function, into a slot
+  macro.
+- The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
+  and the macro grids' vias were checked only in those windows.
 - M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
 - Layout repair moves most logic to RVT (about 80% of cells), where the plan expected LVT first. No target is
   affected, and every flop and clock buffer is LVT or SLVT.
@@ -66,7 +66,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench and the mutants, the reference
+It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants, the reference
 model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof
 of the placed netlist against the RTL, the early sign-off on the placed DEF and the floorplan check. `make
