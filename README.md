@@ -38,7 +38,7 @@ macros rest on their typical-only views and are estimates.
 | Region entry to searchable slot 0 | at most 7 cycles | 6 | bench `+test=workload` |
 | Cells | about 50,000 | 49,573 after synthesis, 59,939 placed | sign-off `size`, `placement` |
 | DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` (`build/tb2/signoff`) |
+| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | `make scan-shift`, `make four-state` |
 
 ## Known weaknesses
