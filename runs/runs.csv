@@ -23,3 +23,4 @@ grid_btb_light,global route (failed: setup),-49.2,,,2,,,,grid_ir_drop.rst
 grid_dense_queue_btb_tags,routing,60.7,0.0,8.0,1,0,7433,59916,grid_ir_drop.rst
 signoff_ir_partial,sign-off partial (power ir slack electrical corners clocks pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
 signoff_whole_record,sign-off (pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
+signoff_clean_checkout,sign-off from a clean checkout (pass),78.4,,4.1,1,0,7434,59939,clean_checkout_signoff.rst

@@ -9,9 +9,9 @@ instruction TLB and L1-I tags.
 
 ![Placed layout](doc/images/layout.png)
 
-The whole sign-off gives **SIGNOFF PASS** on the final layout (`signoff run signoff/frp.toml --record`,
-report in `build/signoff/full`, record in `runs/grid_ir_drop.rst` and `runs/signoff.csv`), and the project's own
-checks pass on the same layout (`make own-checks`). `signoff/pending` is empty.
+**The block is signed off.** `make signoff` from a clean checkout rebuilds every stage to GDS and gives
+**SIGNOFF PASS**, and the project's own checks pass on the same layout (`runs/clean_checkout_signoff.rst`). The
+recorded run is in `runs/grid_ir_drop.rst` and `runs/signoff.csv`, and `signoff/pending` is empty.
 
 The RTL is frozen at commit d196d97 (`runs/rtl_freeze.rst`). At that netlist 52% utilization gives a
 234.09 um x 234.09 um bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in
