@@ -63,6 +63,14 @@ set_input_delay {*}$axi -min 0 $axi_in
 set_output_delay {*}$axi -max 1250 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
+# axi reset
+# The registered AXI reset runs on the core clock but loads only at AXI edges, or during a joint reset at core
+# edges that no AXI edge follows one cycle later, so its paths into the AXI domain have two core cycles. The
+# testbench asserts that rule at every core edge.
+set axi_reset [get_cells -hierarchical *u_clocking*axi_rst_n*]
+set_multicycle_path -setup 2 -start -from $axi_reset -to [get_clocks axi_clk]
+set_multicycle_path -hold 1 -start -from $axi_reset -to [get_clocks axi_clk]
+
 # phase, resets and scan
 set misc_in [get_ports {rst_core_n rst_axi_n scan_en scan_in[*]}]
 set misc_out [get_ports {axi_phase scan_out[*]}]

@@ -37,19 +37,66 @@ The AXI clock is ``clk`` passed by a clock gate on every second edge, so it runs
 the same edges: the master must sample the slave's outputs and change its own only at edges that end a cycle in
 which ``axi_phase`` was high.
 
-The AXI clock divider toggles in every core cycle, in and out of reset, so every AXI cycle after power-up lasts
-2.5 ns. The only exception is the first cycle of a joint reset (both resets sampled asserted), in which the divider
-is set so that the next AXI edge is two core edges away. This lengthens at most one AXI cycle to 3.75 ns and never
-shortens one. It gives the divider a known phase in four-state simulation, which must therefore hold both reset
-inputs high for at least two core cycles before the first joint reset. In silicon the divider starts in either
-phase.
+The AXI clock divider toggles in every core cycle outside a joint reset, so every AXI cycle lasts 2.5 ns. A
+joint reset is any core cycle in which both reset inputs were sampled low at the previous edge. It stops the AXI
+clock and holds ``axi_phase`` low. An AXI edge that is due at the first edge after both inputs were sampled low
+still occurs, so the AXI cycle in progress can only lengthen. When either reset input has been sampled high again, the
+divider restarts, and the first AXI edge falls two core edges after that sample. The divider therefore has a known
+phase after any joint reset, including one that is asserted from power-up, and the AXI clock never runs faster
+than half the core clock.
 
-``rst_core_n`` is registered on the core clock and ``rst_axi_n`` on the AXI clock, so the registered AXI reset
-changes only at AXI edges, and an AXI reset is always released at an edge followed by a full 2.5 ns AXI cycle.
-The logic of a domain is reset at the first edge of that domain at which its registered reset is low. Each reset
-input must be held low for at least four core cycles, so that the AXI reset is sampled at an AXI edge. Each ready
-output is its ready state ANDed with its domain's registered reset, so ready falls one edge before the logic
-resets and no transfer completes at or after that edge while the reset lasts.
+``rst_core_n`` is registered on the core clock. ``rst_axi_n`` is sampled into the registered AXI reset only at AXI
+edges, so that register changes only at AXI edges, and an AXI reset is always released at an edge followed by a
+full 2.5 ns AXI cycle. During a joint reset the registered AXI reset is also loaded low at core edges, which are
+never followed by an AXI edge at the next core edge, so it is low from the second core edge of a reset asserted
+from power-up. The logic of a domain is reset at the first edge of that domain at which its registered reset is low.
+Each reset input must be held low for at least four core cycles, so that the AXI reset is sampled at an AXI edge.
+Each ready output, and ``BVALID``, ``RVALID`` and ``RDATA``, is ANDed with its domain's registered reset, so
+ready falls one edge before the logic resets and no transfer completes at or after that edge while the reset
+lasts.
+
+After a joint reset, both registered resets stay low until the first AXI edge after the restart has passed. The AXI
+logic is then reset at that edge and at the next AXI edge, and accepts transfers from the one after. The registered
+core reset rises one core edge after the first AXI edge, by which time ``CTRL`` and ``EPOCH`` hold their reset
+values. Neither reset input needs any sequence before the first reset, and both may be low from power-up.
+
+.. list-table:: Joint reset released at edge R (both inputs sampled high at R)
+   :header-rows: 1
+
+   * - Edge
+     - AXI edge
+     - ``axi_phase`` after the edge
+     - Registered AXI reset after the edge
+     - Registered core reset after the edge
+   * - R
+     - no
+     - 0
+     - low
+     - low
+   * - R+1
+     - no
+     - 1
+     - low
+     - low
+   * - R+2
+     - yes (first)
+     - 0
+     - low
+     - low
+   * - R+3
+     - no
+     - 1
+     - low
+     - high
+   * - R+4
+     - yes
+     - 0
+     - high
+     - high
+
+An AXI transfer offered from the first AXI edge after R completes at the AXI edge R+6 at the earliest, and a
+lookup, retire record or snoop offered in the first cycle after R is first accepted at edge R+4 (``fetch_ready``
+then waits for the init sweep).
 
 Core reset
    Clears the lookup pipeline, the retire queue, capture, the footprint-store operations, the replay unit and
@@ -67,7 +114,7 @@ AXI reset
    updates and the counters keep working.
 
 Joint reset
-   Both of the above. The divider keeps running at half rate, and ``axi_phase`` keeps marking AXI edges.
+   Both of the above. The AXI clock stops until the reset ends and then restarts as described above.
 
 Fetch port
 ----------
@@ -405,11 +452,12 @@ ignored. Every response is OKAY. Unmapped addresses read zero and ignore writes.
 lanes whose ``WSTRB`` bit is set. The write address and data may arrive in either order or together. A read and a
 write in the same AXI cycle may be accepted together; the read returns the value before the write.
 A write takes effect at the AXI edge after which ``BVALID`` is high, and read data is taken at the AXI edge after which
-``RVALID`` is high. ``AWREADY`` and ``WREADY`` are low from the acceptance of a write until its response is taken, and
-``ARREADY`` is low from the acceptance of a read until its data is taken. Address bits 1:0 are not decoded.
+``RVALID`` is high. ``AWREADY`` and ``WREADY`` are low from the acceptance of a write until its response is taken.
+``ARREADY`` is low from the acceptance of a read until its data is taken, and high otherwise outside reset. Address
+bits 1:0 are not decoded.
 ``BVALID`` and ``RVALID`` are ANDed with the registered AXI reset like the ready outputs, so a response still
-pending when the reset starts is never taken. ``RDATA`` is zero after an AXI reset and otherwise holds the last
-data read.
+pending when the reset starts is never taken. ``RDATA`` is zero while the registered AXI reset is low and after
+an AXI reset, and otherwise holds the last data read.
 
 .. list-table::
    :header-rows: 1

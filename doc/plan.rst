@@ -263,10 +263,14 @@ gate's output pin, with edges 1, 2 and 5 of ``core_clk``. Both clocks share one 
 paths between them are ordinary one-cycle paths and the block has no clock-domain crossing. In shift mode the
 gate's test enable passes all edges, and ``core_clk`` alone is defined.
 
-Both resets are synchronous and active low. ``rst_core_n`` is registered on ``core_clk`` and ``rst_axi_n`` on
-``axi_clk``, so that the AXI domain's reset changes only at AXI edges. Each ready output is gated by its own
-domain's registered reset. The divide-by-two flop keeps running through resets. It is loaded once, in the first cycle
-of a joint reset, to give it a known phase in four-state simulation.
+Both resets are synchronous and active low. ``rst_core_n`` is registered on ``core_clk``. ``rst_axi_n`` is
+registered on ``core_clk`` too, but loaded only at AXI edges, and at core edges of a joint reset that no AXI edge
+follows, so the AXI domain's reset changes only at AXI edges and is known from the second edge of a reset asserted
+at power-up. Its paths into the AXI domain therefore have two core cycles, which the functional constraints state
+as a multicycle path and a formal proof of the clocking unit (``make proof``) and the testbench both check. Each
+ready output is gated by its own domain's registered reset. The divide-by-two flop runs through a reset of either
+domain alone and stops in a joint reset, after which both domains stay in reset until the first AXI edge has
+passed, as *Interface and behaviour*, section *Clocks and resets*, gives cycle by cycle.
 
 The modes are functional (``func``) and scan shift (``shift``). Shift runs ``core_clk`` at 10 ns with ``scan_en``
 high. The design has full scan, with 16 chains of equal length built from muxed-D scan flops (``SDFH*``, whose
@@ -645,7 +649,7 @@ each has a failing case in ``tests/test_own_checks.py`` or in the sign-off confi
      - Every bit arrives at its ``scan_out`` after exactly the traced length, with the traced polarity
    * - ``four-state``
      - The RTL, the synthesized netlist and the netlist of the latest layout, run in four states from an
-       unknown start through the power-up sequence below, with traffic on every port
+       unknown start through each power-up sequence below, with traffic on every port
      - No unknown bit on a ready, valid, ``axi_phase``, ``fetch_pred_*`` or ``s_axi_*`` output in any of the
        800 cycles after the reset
 
@@ -655,8 +659,9 @@ clock delay that its Liberty states as a clock-tree-path arc. The kit's views of
 the check counts 0 ps for them and says so in its report. Standard cells are all instances other than macros,
 taps, fill and decaps. Tie cells are counted.
 
-The power-up sequence holds both resets high for two cycles, asserts both for eight and releases them together,
-as *Interface and behaviour* requires for four-state simulation. The 800 cycles include the init sweep, an
-``EPOCH`` write with its sweep, a counter clear and two snoops.
+The main power-up sequence holds both resets low from time zero for eight cycles and releases them together. A
+second run holds both high for two cycles first, so that the joint reset starts from a running divider of unknown
+phase. From the second edge of the joint reset every control output must be known and every ready and valid output
+low. The 800 cycles include the init sweep, an ``EPOCH`` write with its sweep, a counter clear and two snoops.
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.

@@ -59,6 +59,7 @@ module frp_axi_regs #(
   logic              read_taken;
   logic [15:0][31:0] counter_page;
   logic [31:0]       read_value;
+  logic [31:0]       read_data;
 
   // write channels
   assign s_axi_awready = axi_rst_n && !address_held && !write_pending;
@@ -120,6 +121,7 @@ module frp_axi_regs #(
   // read channel
   assign s_axi_arready = axi_rst_n && !read_pending;
   assign s_axi_rvalid = axi_rst_n && read_pending;
+  assign s_axi_rdata = axi_rst_n ? read_data : 32'd0;
   assign s_axi_rresp = 2'b00;
   assign read_taken = s_axi_arvalid && s_axi_arready;
   assign counter_page = {96'd0, counter_values};
@@ -142,11 +144,11 @@ module frp_axi_regs #(
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       read_pending <= 1'b0;
-      s_axi_rdata <= 32'd0;
+      read_data <= 32'd0;
     end else begin
       read_pending <= read_taken || (read_pending && !s_axi_rready);
       if (read_taken) begin
-        s_axi_rdata <= read_value;
+        read_data <= read_value;
       end
     end
   end

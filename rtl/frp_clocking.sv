@@ -9,27 +9,25 @@ module frp_clocking (
   output logic axi_phase
 );
 
-  logic axi_reset_seen_n;
-  logic joint_reset;
-  logic joint_reset_q;
-  logic joint_reset_start;
-  logic tick;
-  logic tick_next;
+  logic       core_reset_seen_n;
+  logic       axi_reset_seen_n;
+  logic       joint_reset;
+  logic       axi_hold;
+  logic       tick;
+  logic       tick_next;
 
   // reset inputs on the core clock
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_core_n;
+    core_reset_seen_n <= rst_core_n;
     axi_reset_seen_n <= rst_axi_n;
-    joint_reset_q <= joint_reset;
   end
 
-  assign joint_reset = !core_rst_n && !axi_reset_seen_n;
-  assign joint_reset_start = joint_reset && !joint_reset_q;
+  assign joint_reset = !core_reset_seen_n && !axi_reset_seen_n;
 
   // divide by two
-  // The first cycle of a joint reset forces the next AXI edge two core edges away. This gives the divider a
-  // known phase in four-state simulation and can only lengthen the AXI cycle in progress.
-  assign tick_next = !tick && !joint_reset_start;
+  // A joint reset stops the AXI clock. Its registers then depend only on the reset inputs, so the divider
+  // restarts from a known phase, and the AXI cycle in progress can only lengthen.
+  assign tick_next = !tick && !joint_reset;
 
   always_ff @(posedge clk) begin
     tick <= tick_next;
@@ -43,9 +41,27 @@ module frp_clocking (
     .gated_clk   (axi_clk)
   );
 
-  // axi reset on the axi clock
-  always_ff @(posedge axi_clk) begin
-    axi_rst_n <= rst_axi_n;
+  // hold both resets for the first axi edge after a joint reset
+  always_ff @(posedge clk) begin
+    if (joint_reset) begin
+      axi_hold <= 1'b1;
+    end else if (tick) begin
+      axi_hold <= 1'b0;
+    end
+  end
+
+  // internal resets
+  // The AXI reset is a core-clock register loaded only at AXI edges, or during a joint reset when no AXI edge
+  // follows, so the AXI ports are held idle from the first cycles of a reset that starts at power-up. The
+  // constraints give its paths into the AXI domain two core cycles for that reason.
+  always_ff @(posedge clk) begin
+    if (tick || joint_reset) begin
+      axi_rst_n <= rst_axi_n && !joint_reset && !axi_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_core_n && !axi_hold;
   end
 
 endmodule

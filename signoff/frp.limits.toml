@@ -98,3 +98,8 @@ max = 4
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 52% utilization gave a 234.09 um bounding box around the L
+[[goal]]
+figure = "die_area_um2"
+max = 54800
