@@ -62,21 +62,26 @@ scan-shift: $(CHECK_NETLIST)
 	  --macros $(MACRO_MODELS) --bench tb/scan/frp_scan_tb.sv --simulator '$(SIM_RUN)' --out $(CHECKS)/scan
 
 # four states from power-up
+# Each design runs twice: with both resets low from time zero, and high for two cycles before the joint reset.
 FOUR_STATE = python3 scripts/four_state.py --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
   --bench tb/four_state/frp_four_state_tb.sv --simulator '$(SIM_RUN)'
+HIGH_FIRST = --plusargs +resets_high_first
 
 four-state-rtl:
 	@$(FOUR_STATE) --design design.json --out $(CHECKS)/four_state/rtl
+	@$(FOUR_STATE) --design design.json $(HIGH_FIRST) --out $(CHECKS)/four_state/rtl_high_first
 
 four-state-netlists: $(CHECK_NETLIST)
 	@$(FOUR_STATE) --netlist $(NETLIST) --out $(CHECKS)/four_state/synth
+	@$(FOUR_STATE) --netlist $(NETLIST) $(HIGH_FIRST) --out $(CHECKS)/four_state/synth_high_first
 	@$(FOUR_STATE) --netlist "$(CHECK_NETLIST)" --out $(CHECKS)/four_state/layout
+	@$(FOUR_STATE) --netlist "$(CHECK_NETLIST)" $(HIGH_FIRST) --out $(CHECKS)/four_state/layout_high_first
 
 four-state: four-state-rtl four-state-netlists
 
 # all of them
 # Flat timing across a hierarchy is not among them, because the block is one flat level.
-OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state
+OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof
 
 own-checks:
 	@failed=""; \
@@ -95,7 +100,21 @@ own-checks-help:
 	@echo "utilization     the floorplan check on the latest layout, with its utilization over the L"
 	@echo "scan-shift      a pattern through all $(SCAN_CHAINS) chains of the latest netlist, polarity and length"
 	@echo "four-state      no unknown control output after a joint reset, RTL and netlists"
+	@echo "proof           the clocking unit's rules behind the multicycle path on the registered AXI reset"
 	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
 
 .PHONY: clock-report hold-area slvt-share utilization scan-shift four-state four-state-rtl four-state-netlists \
   own-checks own-checks-help
+
+# proof of the clocking unit's rules
+# The multicycle path on the registered AXI reset rests on these rules, so they are proved for every input
+# sequence rather than only for the bench's.
+PROOF_OUT = $(CHECKS)/proof
+
+proof:
+	@rm -rf $(PROOF_OUT); mkdir -p $(CHECKS)
+	@cd formal && timeout 600 sby -f -d ../$(PROOF_OUT) frp_clocking.sby > ../$(PROOF_OUT).log 2>&1 \
+	  && echo "proof: PASS" \
+	  || (grep "failed assertion\|DONE" ../$(PROOF_OUT).log | tail -3; echo "proof: FAIL"; exit 1)
+
+.PHONY: proof

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True, help="simulation models of the macros")
     parser.add_argument("--bench", required=True, help="the four-state testbench")
     parser.add_argument("--simulator", required=True, help="command template with {files} and {top}")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs of the bench, such as +resets_high_first")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -49,10 +50,10 @@ def main():
         return 1
 
     code, log = simulate(args.simulator, [*files, *args.macros, args.bench], "frp_four_state_tb",
-                         os.path.join(args.out, "four_state.log"))
+                         os.path.join(args.out, "four_state.log"), extra=args.plusargs)
     lines = [line for line in log.splitlines() if "FAIL" in line or line.startswith(("FOUR-STATE", "cycle"))
              or "cycles after reset" in line]
-    print(f"four-state simulation of {label}")
+    print(f"four-state simulation of {label}" + "".join(f" {plusarg}" for plusarg in args.plusargs))
     print("\n".join(lines[:40]))
     passed = code == 0 and bool(lines) and lines[-1] == "FOUR-STATE PASS"
     if not passed:

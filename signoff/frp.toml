@@ -79,9 +79,15 @@ says = "has no scan twin"
 
 [[fault]]
 name = "divider_phase_unknown"
-build = '''sed -i 's/!tick \&\& !joint_reset_start/!tick/' rtl/frp_clocking.sv'''
+build = '''sed -i 's/^  assign tick_next = !tick \&\& !joint_reset;$/  assign tick_next = !tick;/' rtl/frp_clocking.sv'''
 command = "make four-state-rtl"
 says = "four-state: FAIL"
+
+[[fault]]
+name = "axi_reset_loaded_every_edge"
+build = '''sed -i 's/if (tick || joint_reset) begin/if (1'b1) begin/' rtl/frp_clocking.sv'''
+command = "make proof"
+says = "proof: FAIL"
 
 [[allow]]
 what = "constant_output"

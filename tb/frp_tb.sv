@@ -296,17 +296,31 @@ module frp_tb;
   bit          retire_must_flow;
 
   bit          axi_running;
-  bit          axi_running_known;
+  bit          axi_was_running;
   bit          axi_judge;
-  bit          axi_logic_reset;
   bit          axi_edge_last;
   bit          axi_first_cycle;
-  int unsigned last_phase_cycle;
-  bit          phase_judge;
-  int unsigned joint_start;
-  bit          joint_stretch_allowed;
-  bit          both_low_last;
-  int          stretched_cycles;
+  int unsigned axi_offer_cycle;
+  logic [31:0] rdata_held;
+
+  // clock and reset unit as the bench expects it
+  // Edge n is the rising edge that ends cycle n. The model holds axi_phase, the hold after a joint reset and
+  // both registered resets as they stand after the edge that started the cycle.
+  bit          power_up_low;
+  bit          rst_axi_n_last;
+  bit          clocking_known;
+  bit          clocking_known_last;
+  bit          joint_before;
+  bit          joint_now;
+  bit          phase_model;
+  bit          hold_model;
+  bit          axi_reset_seen;
+  bit          axi_reset_seen_known;
+  int unsigned joint_release;
+  int unsigned release_axi_edge;
+  int unsigned release_transfer_edge;
+  int unsigned release_retire_edge;
+  int unsigned release_snoop_edge;
 
   logic        prev_awready;
   logic        prev_wready;
@@ -1041,7 +1055,8 @@ module frp_tb;
     end
 
     // AXI master, only after an AXI edge
-    if (axi_edge_last)
+    // A test may also offer a transfer in the first cycle after a joint reset, when no AXI edge has passed.
+    if (axi_edge_last || cycle == axi_offer_cycle)
       drive_axi();
   endfunction
 
@@ -1165,15 +1180,57 @@ module frp_tb;
     end
   endfunction
 
+  // one edge of the clock and reset unit, from the reset inputs that it sampled
+  // Before the first joint reset the divider and the hold may start in any state, so nothing that depends on
+  // them is judged.
+  function automatic void clocking_step();
+    joint_before = joint_now;
+    joint_now = !rst_core_n_last && !rst_axi_n_last;
+    axi_was_running = axi_running;
+    clocking_known_last = clocking_known;
+    if (clocking_known) begin
+      core_running = rst_core_n_last && !hold_model;
+      if (joint_before)
+        axi_running = 1'b0;
+      else if (phase_model)
+        axi_running = rst_axi_n_last && !hold_model;
+      hold_model = joint_before || (hold_model && !phase_model);
+      phase_model = !joint_before && !phase_model;
+    end else if (joint_before && joint_now) begin
+      clocking_known = 1'b1;
+      core_running = 1'b0;
+      axi_running = 1'b0;
+      hold_model = 1'b1;
+      phase_model = 1'b0;
+    end else
+      core_running = rst_core_n_last;
+
+    // release of a joint reset
+    if (clocking_known && joint_before && !joint_now) begin
+      joint_release = cycle - 1;
+      release_axi_edge = 0;
+      release_transfer_edge = 0;
+      release_retire_edge = 0;
+      release_snoop_edge = 0;
+    end
+
+    // the AXI logic leaves its reset
+    if (axi_judge && axi_running && !axi_was_running) begin
+      axi_first_cycle = 1'b1;
+      axi_first_edge = 1'b1;
+    end
+  endfunction
+
   // outputs, a quarter cycle before the edge
   function automatic void sample();
     bit axi_edge;
-    bit both_low;
     bit core_first;
     bit fetch_first;
 
-    core_running = rst_core_n_last;
+    clocking_step();
     axi_edge = axi_phase === 1'b1;
+    if (joint_release != 0 && release_axi_edge == 0 && axi_edge)
+      release_axi_edge = cycle;
     core_first = core_judge && core_running && !core_was_running;
     fetch_first = 1'b0;
 
@@ -1298,6 +1355,8 @@ module frp_tb;
       model_record(record);
       if (core_first)
         first_accesses[1]++;
+      if (joint_release != 0 && release_retire_edge == 0)
+        release_retire_edge = cycle;
       records_since_release++;
       last_activity_cycle = cycle;
       if (measure_on)
@@ -1315,6 +1374,8 @@ module frp_tb;
       model_snoop(snoop_region);
       if (core_first)
         first_accesses[2]++;
+      if (joint_release != 0 && release_snoop_edge == 0)
+        release_snoop_edge = cycle;
       snoops_since_release++;
       last_activity_cycle = cycle;
     end else if (snoop_queue.size() != 0 && snoop_queue[0].gap != 0)
@@ -1326,35 +1387,18 @@ module frp_tb;
       measure_cycles++;
 
     // AXI clock phase
-    both_low = !rst_core_n && !rst_axi_n;
-    if (both_low && !both_low_last) begin
-      joint_start = cycle;
-      joint_stretch_allowed = 1'b1;
+    if (clocking_known) begin
+      if (axi_phase !== phase_model)
+        fail($sformatf("axi_phase %b, expected %b", axi_phase, phase_model));
+      if (axi_edge && axi_edge_last)
+        fail("AXI cycle of one core cycle");
     end
-    if (both_low && cycle - joint_start == 5 && !phase_judge)
-      phase_judge = 1'b1;
-    if (phase_judge) begin
-      if ($isunknown(axi_phase))
-        fail("axi_phase unknown");
-      else if (axi_edge) begin
-        int unsigned gap;
-        gap = cycle - last_phase_cycle;
-        if (gap == 3 && joint_stretch_allowed && cycle - joint_start <= 8) begin
-          joint_stretch_allowed = 1'b0;
-          stretched_cycles++;
-        end else if (gap != 2 && last_phase_cycle != 0)
-          fail($sformatf("AXI cycle of %0d core cycles", gap));
-      end else if (cycle - last_phase_cycle > 3 && last_phase_cycle != 0)
-        fail("axi_phase stuck low");
-    end
-    if (axi_edge)
-      last_phase_cycle = cycle;
-    both_low_last = both_low;
 
     // AXI slave
     sample_axi(axi_edge);
 
     rst_core_n_last = rst_core_n;
+    rst_axi_n_last = rst_axi_n;
     core_was_running = core_running;
     axi_edge_last = axi_edge;
 
@@ -1373,27 +1417,58 @@ module frp_tb;
     bit ar_now;
     bit b_now;
     bit r_now;
+    bit seen_known;
+    bit seen;
 
-    if (axi_judge) begin
+    if (clocking_known) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("AXI control output unknown");
 
-      // outputs move only at AXI edges
-      if (!axi_edge_last && {prev_awready, prev_wready, prev_bvalid, prev_bresp, prev_arready, prev_rvalid,
-                             prev_rdata, prev_rresp} !== {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
-                             s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp})
-        fail("AXI output changed at an edge that axi_phase does not mark");
+      // registered AXI reset as the outputs show it
+      // Every AXI output is ANDed with it, so any output high shows it high, and all low with no read
+      // outstanding (ARREADY low) shows it low. Its paths into the AXI domain have two core cycles in the
+      // constraints, which holds only while it never changes at an edge that an AXI edge follows.
+      seen_known = 1'b1;
+      seen = 1'b0;
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || s_axi_rdata != 0)
+        seen = 1'b1;
+      else if (read_active && ar_done)
+        seen_known = 1'b0;
+      if (seen_known && axi_reset_seen_known && seen != axi_reset_seen && axi_edge)
+        fail("registered AXI reset changed at an edge that an AXI edge follows");
+      if (seen_known && seen != axi_running)
+        fail($sformatf("registered AXI reset %0b at the AXI outputs, expected %0b", seen, axi_running));
+      axi_reset_seen_known = seen_known;
+      axi_reset_seen = seen;
+
+      // outputs move only at AXI edges, or at an edge of a joint reset that no AXI edge follows
+      if (clocking_known_last && !axi_edge_last && !(joint_before && !axi_edge)
+          && {prev_awready, prev_wready, prev_bvalid, prev_bresp, prev_arready, prev_rvalid, prev_rdata,
+              prev_rresp} !== {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                               s_axi_rvalid, s_axi_rdata, s_axi_rresp})
+        fail($sformatf("AXI output changed at an edge that axi_phase does not mark (axi_phase now %b)", axi_phase));
 
       if (!axi_running && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("AXI ready high in AXI reset: aw %0b w %0b ar %0b", s_axi_awready, s_axi_wready, s_axi_arready));
-      if (axi_logic_reset && (s_axi_bvalid || s_axi_rvalid))
+      if (!axi_running && (s_axi_bvalid || s_axi_rvalid))
         fail("AXI response valid in AXI reset");
+      if (!axi_running && s_axi_rdata != 0)
+        fail($sformatf("RDATA %h in AXI reset", s_axi_rdata));
+    end
+
+    if (axi_judge) begin
       if (axi_first_cycle) begin
-        if (!s_axi_awready || !s_axi_wready || !s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-          fail($sformatf("first AXI cycle after reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
-                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        if (!s_axi_awready || !s_axi_wready || !s_axi_arready || s_axi_bvalid || s_axi_rvalid || s_axi_rdata != 0)
+          fail($sformatf("first AXI cycle after reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b rdata %h",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, s_axi_rdata));
         axi_first_cycle = 1'b0;
       end
+
+      // RDATA holds the last data read
+      if (s_axi_rvalid)
+        rdata_held = s_axi_rdata;
+      else if (axi_running && s_axi_rdata != rdata_held)
+        fail($sformatf("RDATA %h without read data, expected the last data read %h", s_axi_rdata, rdata_held));
 
       // handshake rules
       if (write_active && aw_done && s_axi_awready)
@@ -1442,6 +1517,8 @@ module frp_tb;
           last_activity_cycle = cycle;
         if (axi_first_edge && (aw_now || w_now || ar_now))
           first_accesses[3]++;
+        if (joint_release != 0 && release_transfer_edge == 0 && (aw_now || w_now || ar_now))
+          release_transfer_edge = cycle;
         if (aw_now)
           aw_done = 1'b1;
         if (w_now)
@@ -1483,10 +1560,9 @@ module frp_tb;
           axi_first_edge = 1'b0;
       end
 
-      // registered AXI reset, judged from the first edge at which the logic resets
-      if (axi_running_known && !axi_running) begin
+      // the AXI logic resets at an AXI edge while its registered reset is low
+      if (clocking_known && !axi_running) begin
         axi_judge = 1'b1;
-        axi_logic_reset = 1'b1;
         if (write_active && (aw_done || w_done)) begin
           axi_done[write_op.id] = 1'b1;
           axi_aborted[write_op.id] = 1'b1;
@@ -1499,19 +1575,12 @@ module frp_tb;
         end
         b_hold = 1'b0;
         r_hold = 1'b0;
+        rdata_held = '0;
         if (ctrl_model != 0)
           apply_register(REG_CTRL, 0, cycle);
         if (epoch_model != 0)
           apply_register(REG_EPOCH, 0, cycle);
       end
-      if (phase_judge && !axi_running_known && !rst_axi_n)
-        axi_running_known = 1'b1;
-      if (axi_judge && !axi_running && rst_axi_n) begin
-        axi_first_cycle = 1'b1;
-        axi_first_edge = 1'b1;
-        axi_logic_reset = 1'b0;
-      end
-      axi_running = rst_axi_n;
     end
 
     prev_awready = s_axi_awready;
@@ -1529,6 +1598,9 @@ module frp_tb;
 
   always begin
     @(negedge clk);
+    // a clock that starts high or unknown falls at time zero, which starts no cycle
+    if ($realtime == 0.0)
+      @(negedge clk);
     cycle++;
     drive();
     #(period_ns / 4.0);
@@ -1553,11 +1625,16 @@ module frp_tb;
     errors = 0;
     probe_count = 0;
     axi_ops = 0;
-    core_reset_hold = 1'b0;
-    axi_reset_hold = 1'b0;
-    rst_core_n = 1'b1;
-    rst_axi_n = 1'b1;
-    rst_core_n_last = 1'b1;
+    // the joint reset run holds both resets low from time zero, the others raise them first
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    power_up_low = test_name == "reset_joint";
+    core_reset_hold = power_up_low;
+    axi_reset_hold = power_up_low;
+    rst_core_n = !power_up_low;
+    rst_axi_n = !power_up_low;
+    rst_core_n_last = !power_up_low;
+    rst_axi_n_last = !power_up_low;
     core_running = 1'b1;
     core_was_running = 1'b1;
     core_judge = 1'b0;
@@ -1569,17 +1646,25 @@ module frp_tb;
     snoop_stalls = 0;
     retire_must_flow = 1'b0;
     axi_running = 1'b1;
-    axi_running_known = 1'b0;
+    axi_was_running = 1'b1;
     axi_judge = 1'b0;
-    axi_logic_reset = 1'b0;
     axi_edge_last = 1'b0;
     axi_first_cycle = 1'b0;
-    last_phase_cycle = 0;
-    phase_judge = 1'b0;
-    joint_start = 0;
-    joint_stretch_allowed = 1'b0;
-    both_low_last = 1'b0;
-    stretched_cycles = 0;
+    rdata_held = '0;
+    clocking_known = 1'b0;
+    clocking_known_last = 1'b0;
+    joint_before = 1'b0;
+    joint_now = 1'b0;
+    phase_model = 1'b0;
+    hold_model = 1'b0;
+    axi_reset_seen = 1'b0;
+    axi_reset_seen_known = 1'b0;
+    joint_release = 0;
+    release_axi_edge = 0;
+    release_transfer_edge = 0;
+    release_retire_edge = 0;
+    release_snoop_edge = 0;
+    axi_offer_cycle = 0;
     b_hold = 1'b0;
     r_hold = 1'b0;
     axi_first_edge = 1'b0;
@@ -1658,8 +1743,6 @@ module frp_tb;
     prev_rresp = '0;
     core_reset_model();
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);

@@ -287,11 +287,13 @@
 
     task power_up();
       logic [31:0] data;
-      core_reset_hold = 1'b0;
-      axi_reset_hold = 1'b0;
-      wait_cycles(3);
-      core_reset_hold = 1'b1;
-      axi_reset_hold = 1'b1;
+      if (!power_up_low) begin
+        core_reset_hold = 1'b0;
+        axi_reset_hold = 1'b0;
+        wait_cycles(3);
+        core_reset_hold = 1'b1;
+        axi_reset_hold = 1'b1;
+      end
       wait_cycles(12);
       core_reset_hold = 1'b0;
       axi_reset_hold = 1'b0;
@@ -997,16 +999,82 @@
       end
     endtask
 
+    // both reset inputs lowered now start a joint reset whose first edge is an AXI edge when axi_phase is high now
+    task wait_phase(bit phase);
+      while (axi_phase !== phase)
+        busy(1);
+    endtask
+
+    // first AXI edge and first transfers after the release of a joint reset at edge R, for transfers offered
+    // while the reset lasts or in the cycle after R
+    function void check_release(string what, bit [3:0] ports);
+      if (joint_release == 0) begin
+        fail($sformatf("%s: no joint reset seen", what));
+        return;
+      end
+      expect_value($sformatf("%s: first AXI edge after R", what), release_axi_edge - joint_release, 2);
+      if (ports[1])
+        expect_value($sformatf("%s: first retire record after R", what), release_retire_edge - joint_release, 4);
+      if (ports[2])
+        expect_value($sformatf("%s: first snoop after R", what), release_snoop_edge - joint_release, 4);
+      if (ports[3])
+        expect_value($sformatf("%s: first AXI transfer after R", what), release_transfer_edge - joint_release, 6);
+    endfunction
+
+    // both resets low from time zero, then every port offered a transfer in the first cycle after the release
+    task reset_from_time_zero();
+      logic [31:0] data;
+      logic [35:0] area;
+      int          write_id;
+      int          read_id;
+      int          case_errors;
+
+      case_errors = errors;
+      area = region('h8F0);
+      while (cycle < 8) begin
+        tick();
+        if (cycle >= 2 && axi_phase !== 1'b0)
+          fail($sformatf("axi_phase %b in a joint reset from time zero", axi_phase));
+      end
+      core_reset_hold = 1'b0;
+      axi_reset_hold = 1'b0;
+      tick();
+
+      // the release edge R ends this cycle
+      retire_record(branch(address_in(area, 12'h104), address_in(area, 12'h180), TYPE_COND, 1'b1));
+      snoop(region('h3400));
+      lookup(address_in(area, 12'h100));
+      write_id = axi_write_start(REG_CTRL, 32'h3);
+      read_id = axi_read_start(REG_CTRL);
+      axi_offer_cycle = cycle + 1;
+      axi_wait(write_id);
+      axi_wait(read_id);
+      expect_value("CTRL read with the first write after a joint reset from time zero", axi_data[read_id], 0);
+      check_release("joint reset from time zero", 4'b1110);
+      axi_read(REG_EPOCH, data);
+      expect_value("EPOCH after a joint reset from time zero", data, 0);
+      axi_read(REG_CTRL, data);
+      expect_value("CTRL after the first write", data, 3);
+      axi_read(REG_STATUS, data);
+      expect_value("STATUS during the init sweep after a joint reset from time zero", data, 1);
+      wait_fetch_ready();
+      settle(100);
+      void'(probe_expect(address_in(area, 12'h100), 1'b1, address_in(area, 12'h104), TYPE_COND,
+                         address_in(area, 12'h180)));
+      set_ctrl(1'b0, 1'b0);
+      check_counters("joint reset from time zero");
+      if (errors == case_errors)
+        case_passed("R1");
+    endtask
+
     task test_reset_joint();
       logic [31:0] data;
       logic [35:0] taught;
       int          start_errors;
-      int          joints;
       int          first[4];
 
-      power_up();
-      joints = 1;
       start_errors = errors;
+      reset_from_time_zero();
       for (int round = 0; round < 4; round++) begin
         set_ctrl(1'b1, 1'b1);
         set_epoch(4'(round + 2));
@@ -1019,8 +1087,11 @@
         busy(100 + 11 * round);
 
         // the order of assertion and release differs by round
+        // Rounds 0 and 3 start the joint reset in opposite phases of the AXI clock, so that the AXI edge due at
+        // its first edge is taken in one of them.
         case (round)
           0: begin
+            wait_phase(1'b1);
             core_reset_hold = 1'b1;
             axi_reset_hold = 1'b1;
             busy(9);
@@ -1028,6 +1099,7 @@
           1: begin
             core_reset_hold = 1'b1;
             busy(3);
+            wait_phase(1'b0);
             axi_reset_hold = 1'b1;
             busy(6);
           end
@@ -1038,12 +1110,12 @@
             busy(5);
           end
           default: begin
+            wait_phase(1'b0);
             core_reset_hold = 1'b1;
             axi_reset_hold = 1'b1;
-            busy(2);
+            busy(4);
           end
         endcase
-        joints++;
 
         trace_retire_on = 1'b0;
         retire_offered = 1'b0;
@@ -1071,6 +1143,7 @@
         trace_retire_on = 1'b1;
         busy(400);
         expect_first_accesses(first, 4'b1111, $sformatf("joint reset %0d", round));
+        check_release($sformatf("joint reset %0d", round), 4'b1110);
         settle(200);
         axi_read(REG_CTRL, data);
         expect_value("CTRL after a joint reset", data, 0);
@@ -1081,9 +1154,6 @@
                            address_in(taught, 12'h7F0)));
         check_counters($sformatf("joint reset %0d", round));
       end
-      if (stretched_cycles > joints)
-        fail($sformatf("%0d AXI cycles lengthened over %0d joint resets", stretched_cycles, joints));
-      $display("AXI cycles lengthened: %0d over %0d joint resets", stretched_cycles, joints);
       if (errors == start_errors) begin
         case_passed("S1");
         case_passed("L3");

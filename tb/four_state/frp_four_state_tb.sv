@@ -3,8 +3,8 @@
 module frp_four_state_tb;
 
   logic        clk = 1'b0;
-  logic        rst_core_n = 1'b1;
-  logic        rst_axi_n = 1'b1;
+  logic        rst_core_n = 1'b0;
+  logic        rst_axi_n = 1'b0;
   logic        fetch_req_valid = 1'b0;
   logic [47:0] fetch_req_addr = '0;
   logic        fetch_ready;
@@ -186,11 +186,33 @@ module frp_four_state_tb;
     axi_expected = axi_accesses.size();
     {unknown, lookups, predictions, records, snoops, axi_responses} = '0;
 
-    // power-up: both resets high for two cycles, low for eight, then released together
-    repeat (2) @(negedge clk);
-    rst_core_n = 1'b0;
-    rst_axi_n = 1'b0;
-    repeat (8) @(negedge clk);
+    // power-up: both resets low from time zero for eight cycles, then released together
+    // With +resets_high_first both are high for the first two cycles, so the joint reset starts from a running
+    // divider of unknown phase.
+    if ($test$plusargs("resets_high_first")) begin
+      rst_core_n = 1'b1;
+      rst_axi_n = 1'b1;
+      repeat (2) @(negedge clk);
+      rst_core_n = 1'b0;
+      rst_axi_n = 1'b0;
+    end
+
+    // from the second edge of the joint reset every control output is known, and every ready and valid low
+    for (int held = 0; held < 8; held++) begin
+      @(negedge clk);
+      if (held >= 1) begin
+        cycle = held - 8;
+        check_outputs();
+        if ({fetch_ready, fetch_pred_valid, retire_ready, snoop_ready, axi_phase, s_axi_awready, s_axi_wready,
+             s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== '0) begin
+          unknown++;
+          $display("cycle %0d: FAIL output not low in the joint reset: fetch_ready %b pred_valid %b retire_ready %b snoop_ready %b axi_phase %b",
+                   cycle, fetch_ready, fetch_pred_valid, retire_ready, snoop_ready, axi_phase);
+          $display("cycle %0d:   awready %b wready %b bvalid %b arready %b rvalid %b", cycle, s_axi_awready,
+                   s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid);
+        end
+      end
+    end
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
 
