@@ -13,6 +13,14 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell $::env(PORT_BUFFER) \
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Setup repair rebuilds logic cones and took port buffers into them, which left ports driving logic, so each
+# port's net and buffer are kept as inserted.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  set_dont_touch $net
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+}
+
 # repair
 estimate_parasitics -placement
 repair_design -case_ports

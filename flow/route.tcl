@@ -19,10 +19,13 @@ write_metrics groute
 # repair on global routes
 # The scan enable tree is constant in both modes and shows no slew to the timer, so its limits are repaired
 # with the case ports named.
+# Hold is repaired before setup too. A setup repair that starts from hold misses at the macro inputs is
+# taken back whole when it deepens them, even where it had closed setup.
 global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
@@ -32,6 +35,18 @@ global_route -end_incremental
 # The incremental route leaves the repaired nets on detours and overflows at about 40 gcell edges, where a
 # full route of the repaired netlist overflows at a handful.
 global_route -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on the full route
+# The full route sends some repaired nets of the slot-write merge back onto slow detours in the channel
+# between the slot macros, so a second, incremental repair runs on its estimates.
+global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage groute_repaired
 set overflow [markers $::env(REPORTS)/route_congestion.rpt]
