@@ -95,13 +95,13 @@ LIBS_fast   = $(FAST_LIBS) $(MACRO_LIBS)
 VIEW_FILES  = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL).odb $(call stamp,scripts/gds.py)
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(LOGS)
 	python3 scripts/gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fake*' --out $@ \
 	  > $(LOGS)/gds.log 2>&1 || (tail -5 $(LOGS)/gds.log; exit 1)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(call stamp,flow/views.tcl)
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(LOGS)
 	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ CORNER=$* CORNER_LIBS="$(LIBS_$*)"; \
 	  $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
@@ -109,9 +109,12 @@ $(VIEWS)/$(DESIGN).%: $(FINAL).odb
 	mkdir -p $(@D)
 	cp $(FINAL).$* $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The hand-off SDC of a mode is the mode's constraints as read on the final layout, written back with every
+# object named and every budget a number, so that it needs none of the sign-off installation.
+$(VIEWS)/%.sdc: $(FINAL).odb $(call stamp,constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl)
+	mkdir -p $(@D) $(LOGS)
+	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ MODE_SDC=constraints/$*.sdc; \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/views_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/views_$*_sdc.log; exit 1)
 
 views: $(VIEW_FILES) $(if $(wildcard scripts/clock_report.tcl),$(VIEWS)/macro_clock_arrivals.tsv)
 
@@ -121,6 +124,29 @@ $(VIEWS)/macro_clock_arrivals.tsv: $(FINAL).odb
 	mkdir -p $(@D)
 	$(MAKE) --no-print-directory clock-report CHECK_DEF=$(FINAL).def || true
 	cp $(CLOCK_OUT)/macro_clock_arrivals.tsv $@
+
+# The views are read as chip integration reads them, in timer sessions that see neither the sign-off
+# installation nor this repository, and the slack is compared with a sign-off run of the same layout.
+VIEWS_CHECK   ?= build/views_check
+SIGNOFF_SLACK ?= $(SIGNOFF_OUT)
+
+# The kit's clock gate carries a condition on its clock arc that passes no rising edge while scan_en holds
+# the test enable high, which leaves the AXI registers untimed in shift mode. As the integration notes ask,
+# the check reads copies of the kit's sequential Liberty without that condition.
+VIEWS_LIBERTY = $(VIEWS_CHECK)/liberty
+check_libs    = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(VIEWS_LIBERTY)/$(notdir $(lib)),$(lib)))
+SEQ_LIBS      = $(foreach lib,$(LIBS_slow) $(LIBS_fast),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+
+check-views: views
+	mkdir -p $(VIEWS_LIBERTY)
+	for lib in $(SEQ_LIBS); do \
+	  grep -v 'when : "(ENA) + (!ENA \* SE)";' $$lib > $(VIEWS_LIBERTY)/$$(basename $$lib); \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --macros $(MACROS) \
+	  --libs slow $(call check_libs,$(LIBS_slow)) --libs fast $(call check_libs,$(LIBS_fast)) \
+	  --tech-lef $(TECH_LEF) --layout $(FINAL).def --signoff $(SIGNOFF_SLACK) --jobs 4 --out $(VIEWS_CHECK)
+
+.PHONY: check-views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
@@ -133,6 +159,7 @@ signoff: views
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL).def \
 	  CHECK_NETLIST=$(FINAL).v || (mkdir -p $(dir $(SIGNOFF_OUT)); echo own-checks >> $(SIGNOFF_OUT).failed))
+	$(MAKE) --no-print-directory check-views || echo check-views >> $(SIGNOFF_OUT).failed
 	@if [ -e $(SIGNOFF_OUT).failed ]; then echo "failed: $$(cat $(SIGNOFF_OUT).failed)"; exit 1; fi
 
 # checks
@@ -157,10 +184,14 @@ PICTURE = doc/images/layout.png
 
 picture: $(PICTURE)
 
+# The grid is laid over the cells at 45% and the result reduced to 800 pixels and 32 colours.
 $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
-	mkdir -p $(@D)
-	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(FINAL).def IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	mkdir -p $(@D) $(LOGS)
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(FINAL).def CELLS_IMAGE=$(B)/picture_cells.png \
+	  GRID_IMAGE=$(B)/picture_grid.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(B)/picture_cells.png $(B)/picture_grid.png -compose blend -define compose:args=45,100 -composite \
+	  -resize 800x800 -colors 32 PNG8:$@
 
 # continuous integration
 ci:
@@ -168,6 +199,7 @@ ci:
 	python3 -m pytest -q tests
 	$(MAKE) place
 	$(MAKE) equivalence
+	$(MAKE) proof
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

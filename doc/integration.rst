@@ -6,30 +6,183 @@ and east of the instruction TLB and L1-I tags, with its fetch port facing the fe
 port facing the back end on the south, and its snoop and control ports facing the L2 on the east. Its behaviour
 at the ports is specified in *Interface and behaviour*.
 
-Clocks and the AXI phase
+Figures below come from the final layout of the run record *Hand-off views*, unless another run is named. That
+record holds the ``make check-views`` run against the recorded whole sign-off of the same layout. Figures that pass
+through a macro rest on the macros' typical-only timing views and are estimates.
+
+Outline and notch
+-----------------
+
+The block is an L. Coordinates are in um from the south-west corner of its bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 0 to 234.09 in x and y
+   * - Notch (north-west third)
+     - x 0 to 78.03, y 156.06 to 234.09
+   * - Area of the L
+     - 48,709 um2
+   * - Signal routing layers
+     - M1 to M7
+   * - Power mesh
+     - M8 (east to west) and M9 (north to south), which carry no signal
+
+The notch stays free for the instruction TLB and L1-I tags, which keep the place that the core floorplan gives
+them. No pin of the block faces the notch or the north edge. The LEF abstract states the bounding box as its
+size, because a LEF macro is a rectangle and the kit's technology LEF defines no overlap layer. The chip
+floorplan must therefore let the notch's own cells overlap the block's box. The abstract's obstructions are
+cut to the L, so the notch carries no pin and no obstruction of the block.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and reaches 0.084 um into the block from its edge. Positions are the span of
+pin centres along the edge, from the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - ``clk``
+     - West
+     - M4
+     - 1
+     - y = 117.04
+   * - ``fetch_*``
+     - West
+     - M4
+     - 109
+     - y 86.41 to 153.76, around ``clk``
+   * - ``retire_*``
+     - South
+     - M5
+     - 103
+     - x 141.95 to 208.81
+   * - ``rst_core_n``, ``rst_axi_n``
+     - South
+     - M5
+     - 2
+     - x 209.48 to 210.11
+   * - ``scan_*``
+     - South
+     - M5
+     - 33
+     - x 210.78 to 231.76
+   * - ``axi_phase``
+     - East
+     - M4
+     - 1
+     - y = 2.12
+   * - ``s_axi_*``
+     - East
+     - M4
+     - 112
+     - y 2.41 to 33.71
+   * - ``snoop_*``
+     - East
+     - M4
+     - 38
+     - y 34.00 to 44.41
+
+The supply pins ``VDD`` and ``VSS`` appear in the abstract only where the block's straps and rails meet its
+outline, on M1, M2 and M5 to M8. The connection to the core's supply is made on the block's M9 straps, which
+the abstract does not show.
+
+Power and bumps
+---------------
+
+The power grid of the block assumes the core's bump grid below, and its M9 straps lie under the pad columns.
+Each rail has 16 um pads on a 50 um square grid, and the VDD and VSS grids are offset by 25 um. Two M9 straps
+of the pad's net lie under each pad, 5 um either side of its centre, and each is fed at the height of the
+centre. Pads whose centre lies in the notch or outside the box have no feed point, except the strap of the VSS
+column at x = 237.5 um that lies inside the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres x (um)
+     - Pad centres y (um)
+   * - VDD
+     - 12.5, 62.5, 112.5, 162.5, 212.5
+     - 12.5, 62.5, 112.5, 162.5, 212.5
+   * - VSS
+     - 37.5, 87.5, 137.5, 187.5, 237.5
+     - 37.5, 87.5, 137.5, 187.5
+
+The position of this grid over the block must be fixed before the block's grid is final, because a moved bump
+grid moves the feed points. The block alone drops 1.16% on VDD and 1.59% on VSS in the recorded whole sign-off (run
+record *Reset phase change: rebuild and closure*), so the levels above it have 0.84 and 0.41 points left of the
+specification's 2% per rail.
+
+Clocks
+------
+
+The block takes one clock, the core clock on ``clk`` at 800 MHz, which enters on the west edge at half the box
+height. The 400 MHz AXI clock is made inside the block by a clock gate that passes one core edge in two, so
+there is no clock-domain crossing at the boundary and no AXI clock input. One tree serves all registers and the
+22 macro clock pins.
+
+The insertion delays below are the clock report's, from ``clk`` to each sink, as the mean of the early and late
+derated arrivals, and the mean over the sinks is that of the check's timer session. The macros' views state no
+internal clock delay, which therefore counts as 0 ps.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest
+     - Latest
+     - Mean
+   * - ``core_clk``
+     - SS
+     - 8,975 flops, 22 macro pins
+     - 213.9
+     - 250.1
+     - 221.5
+   * - ``core_clk``
+     - FF
+     - 8,975 flops, 22 macro pins
+     - 132.8
+     - 167.6
+     - 139.5
+   * - ``axi_clk``
+     - SS
+     - 58 flops
+     - 215.3
+     - 222.1
+     - 219.0
+   * - ``axi_clk``
+     - FF
+     - 58 flops
+     - 136.5
+     - 142.3
+     - 140.2
+
+The macro clock pins are reached between 221.8 and 250.1 ps at SS and between 136.4 and 167.6 ps at FF. Their
+arrivals per pin are in ``macro_clock_arrivals.tsv``. The timing models carry the tree as clock-tree-path arcs on
+``clk``, written without the clock port's driving cell.
+
+Resets and the AXI phase
 ------------------------
 
-The block takes one clock, the core clock on ``clk`` at 800 MHz. The 400 MHz AXI clock is made inside the block
-by a clock gate that passes one core edge in two, so there is no clock-domain crossing at the boundary and no
-AXI clock input. The AXI master must run on the core clock and sample and drive the ``s_axi_*`` ports only at the
-edges that end a cycle in which ``axi_phase`` was high. ``axi_phase`` is a registered output and marks the AXI
-edges in and out of reset.
-
-In the block's constraints the AXI ports are timed against ``axi_clk``, the generated clock on the gate's output,
-with 1.25 ns of the 2.5 ns AXI cycle outside the block.
-
-Reset sequence
---------------
-
-``rst_core_n`` and ``rst_axi_n`` are synchronous, active low and timed against ``clk``. They come from the
-core's reset controller and may be asserted and released in either order. ``rst_axi_n`` is sampled only at AXI
-edges, so a pulse shorter than two core cycles can be missed. After the core reset is released the block clears
-its tag and BTB macros for 256 cycles, and ``fetch_ready`` stays low until that ends. The retire and snoop ports
-accept transfers from the first cycle after the reset.
-
-At power-up in four-state simulation, both reset inputs must be high for at least two core cycles before the
-first joint reset. The first cycle of the joint reset is then recognised and gives the AXI clock divider a known
-phase. In silicon the divider may start in either phase.
+The reset inputs and the AXI phase rule are specified in *Interface and behaviour*, section *Clocks and
+resets*. In short, ``rst_core_n`` and ``rst_axi_n`` are synchronous, active low and timed against ``clk``, each
+must be held low for at least four core cycles, and they may be asserted and released in either order. The AXI
+master runs on the core clock and samples and drives the ``s_axi_*`` ports only at the edges that end a cycle
+in which ``axi_phase`` was high. After a joint reset is released, a retire record or snoop is first accepted
+four edges later, a lookup only once the init sweep has ended too, and the first AXI transfer completes six
+edges later at the earliest, as the section's table gives.
 
 Port budgets
 ------------
@@ -80,70 +233,127 @@ The external delays below are the specification's. Minimum delays are zero. All 
 ``retire_ready`` is given the same delay as the retire inputs because it returns along the same wire across the
 core.
 
-Pins and the notch
-------------------
+A budget counts from the clock as it reaches the block's registers, not from the clock port. The hand-off SDC
+names the register that stands for that arrival with ``-reference_pin``, and the timer takes its arrival from the
+netlist and the SPEF at each corner. It is the register nearest the mean arrival of its clock over both corners.
 
-.. list-table::
+.. list-table:: Reference registers of the budgets
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - West, below the notch
-     - ``clk`` at about half the height of the bounding box, with ``fetch_*`` around it
-   * - South
-     - ``retire_*`` near the centre, ``rst_core_n``, ``rst_axi_n`` and ``scan_*``
-   * - East, south of the footprint macros
-     - ``snoop_*``, ``s_axi_*`` and ``axi_phase``
+   * - Mode
+     - Clock
+     - Reference pin
+     - Arrival at SS, FF (ps)
+   * - ``func``
+     - ``core_clk``
+     - ``u_capture.filter_offset[173]$_DFFE_PP_/CLK``
+     - 221.5, 139.7
+   * - ``func``
+     - ``axi_clk``
+     - ``u_axi_regs.read_data[7]$_DFFE_PP_/CLK``
+     - 218.3, 140.1
+   * - ``shift``
+     - ``core_clk``
+     - ``u_capture.filter_offset[173]$_DFFE_PP_/CLK``
+     - 221.5, 139.7
 
-The north edge and the two edges of the notch carry no pins. The notch is a third of the box's width and height
-at its north-west corner, and it stays free for the instruction TLB and L1-I tags, which keep the place that the
-core floorplan gives them.
-
-Routing layers and power
-------------------------
-
-Signals use M1 to M7, and the LEF abstract blocks those layers over the whole L. M8 and M9 carry the
-power mesh and nothing else, so no chip signal crosses the block. The mesh is fed from the core's bumps
-(16 um pads on a 50 um grid for each rail, with the VDD and VSS grids 25 um apart), and its M9 straps are laid
-under the pad columns. The position of the bump grid over the block must therefore be fixed before the block's
-power grid is final.
+A timer that cannot take a reference pin can time the same budgets against the clock at ``clk``, with one file
+per corner. Each input delay then grows by the reference pin's arrival at that corner, and each output delay
+shrinks by it.
 
 Hand-off views
 --------------
 
+``make views`` writes every file into ``build/flow/views/`` from the final layout, and ``make check-views`` reads
+them as below, in timer sessions that run from a folder outside the repository with a clean environment and
+with the sign-off installation hidden.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 28 22 34
 
-   * - View
-     - File
+   * - File
      - Use
-   * - Routed GDS
-     - ``frp.gds``
+     - Written for
+     - Checked with
+   * - ``frp.gds``
      - The layout, merged into the core's
-   * - LEF abstract
-     - ``frp.lef``
-     - The outline, pins and blockages for the core's floorplan and routing
-   * - Liberty
-     - ``frp_slow.lib``, ``frp_fast.lib``
-     - Timing at the slow and the fast corner, each written in a session of its own
-   * - Netlist
-     - ``frp.v``
-     - The routed netlist, for gate-level simulation, equivalence and timing
-   * - SPEF
-     - ``frp.spef``
-     - Extracted parasitics of the routed layout, for flat timing
-   * - SDC
-     - ``func.sdc``, ``shift.sdc``
-     - Constraints for each mode, with a comment giving the reason for each exception
-   * - Clock arrivals
-     - ``macro_clock_arrivals.tsv``
-     - The clock arrival at each of the 22 macro clock pins at each corner
+     - All modes and corners
+     - Sign-off's DRC and LVS in a whole run. ``make check-views`` does not read it.
+   * - ``frp.lef``
+     - Outline, pins and obstructions for the core's floorplan and routing
+     - All
+     - An empty floorplan with one instance of the block: every pin on its edge and layer, no pin and no
+       obstruction on the notch or outside the outline
+   * - ``frp_slow.lib``, ``frp_fast.lib``
+     - Timing of the block at the core level
+     - ``func`` at SS (0.63 V, 100 C) and at FF, one corner a session, without the clock port's driving cell
+     - The timer: 236 inputs with setup and hold against ``clk``, 116 outputs with clock to output, and every
+       other port explained below
+   * - ``frp.v``
+     - The routed netlist without taps and fill, for gate-level simulation, equivalence and flat timing
+     - All
+     - Links in the timer with the kit's Liberty and reads with no warning
+   * - ``frp.spef``
+     - Parasitics of the routed layout, for flat timing
+     - Both corners (the kit has one set of extraction rules)
+     - Reads with no warning. The worst paths read within 0.5 ps of sign-off's (see Known weaknesses).
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of each mode, standalone, with the reason for every exception in a comment
+     - ``func`` and ``shift``
+     - Read with the netlist, the kit's Liberty and the SPEF: no warning, no unconstrained endpoint and a worst
+       slack within 0.9 ps of sign-off's on sign-off's parasitics in both modes. ``shift`` needs the kit's
+       clock-gate condition removed (see Known weaknesses).
+   * - ``macro_clock_arrivals.tsv``
+     - Clock arrival at each of the 22 macro clock pins, for the core's clock tree and hold at the macros
+     - ``func`` at SS and FF
+     - The arrivals of the same pins in the timer session on the hand-off files, within 0.05 ps
 
-``make views`` writes every file into ``build/flow/views/`` from the final layout, and ``make signoff`` builds them
-before the whole sign-off run.
+The SDC is written by the layout tool from the mode's constraints on the final layout, with every object named
+and every budget a number. Its exceptions are few. In ``func``, ``scan_en`` is held low by case analysis, the
+AXI clock is a generated clock on the gate's output pin, the paths from the registered AXI reset into the AXI
+domain have two core cycles (the register loads only at AXI edges), and the macros' cell delays carry a 10%
+derate because their views are typical only. ``shift`` holds ``scan_en`` high and defines ``core_clk`` alone.
+There are no false paths.
 
-The SDC has few exceptions. In the functional mode ``scan_en`` is held low by case analysis, the AXI clock is a
-generated clock on the gate's output pin, and the macros' delays carry a 10% derate because their views are
-typical only. The shift mode holds ``scan_en`` high and defines ``core_clk`` alone. There are no false paths and
-no multicycle paths.
+These ports of the timing models have no arc against ``clk``, for the reasons given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reason
+   * - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_arprot[2:0]``, ``s_axi_awprot[2:0]``,
+       ``s_axi_wdata[31:4]``, ``s_axi_wstrb[3:1]``
+     - Unread, because AxPROT is ignored, address bits 1:0 are not decoded and every writable bit lies in bits 3:0
+   * - ``s_axi_bresp[1:0]``, ``s_axi_rresp[1:0]``
+     - Tied to 0, because every response is OKAY
+   * - ``scan_en``
+     - Held at 0 by case analysis in the functional constraints that the models are written from
+
+Views that rest on the macros' typical-only timing views: the timing models (every arc through a macro), the SDC
+(whose 10% derate stands for the missing corners), the macro clock arrivals (no internal clock delay) and every
+slack figure through a macro. Those figures are estimates.
+
+Known weaknesses
+----------------
+
+- In shift mode, a timer built on OpenSTA passes no rising edge through the AXI clock gate when its test enable
+  is held high, because of the condition (``when``) on the gate's clock arc in the kit's sequential Liberty. The
+  58 registers behind the gate then go untimed and 62 endpoints are unconstrained, and the worst shift setup
+  at SS reads 182.8 ps better than sign-off's. Sign-off times the gate with that condition removed, and so must
+  the integrator's timer, as ``make check-views`` does with run-time copies of that Liberty. With it removed,
+  every endpoint is constrained and the slack is within 0.9 ps of sign-off's.
+- ``frp.spef`` is the router's extraction, not sign-off's. The worst paths of this layout start at ports and
+  read within 0.5 ps of sign-off's, but on the layout before it the worst setup path inside the block read its
+  data path 15.2 ps slower and its clock about 3.5 ps earlier, for 75.2 ps of slack where sign-off gave 91.0 ps,
+  and hold 1.0 ps better than sign-off's at FF. Such gaps lie within the clock uncertainties (38 ps setup, 8 ps
+  hold), but a hold gap of that sign is optimistic.
+- Hold slack is thin: +8.6 ps at FF in both modes, and +28.0 ps at SS.
+- The fakeram Liberty views state no internal clock delay, so the skew and the macro clock arrivals count zero
+  for the macros' own clock paths, and every timing figure through a macro rests on its typical-only view.
+- The timing models are written from the functional constraints only, so no model describes shift mode.
+- The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the GDS was checked only in
+  those windows (run record *First whole sign-off*).
+- Layout repair moves most logic to RVT: 70.9% of the 60,078 cells of the hand-off netlist, against 21.3% LVT
+  and 7.8% SLVT. Every flop and clock buffer is LVT or SLVT.

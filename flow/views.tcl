@@ -9,6 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # constraints without drivers
 # The driving cell of the clock port would be counted into every arc of the model, so the model is written
 # from a copy of the constraints without set_driving_cell.
+file mkdir $::env(REPORTS)
 set source [open $::env(FUNC_SDC)]
 set copy [open $::env(REPORTS)/model_$::env(CORNER).sdc w]
 foreach line [split [read $source] \n] {
