@@ -85,7 +85,7 @@ says = "four-state: FAIL"
 
 [[fault]]
 name = "axi_reset_loaded_every_edge"
-build = '''sed -i 's/if (tick || joint_reset) begin/if (1'b1) begin/' rtl/frp_clocking.sv'''
+build = '''sed -i 's/if (tick || joint_reset) begin/if (1) begin/' rtl/frp_clocking.sv'''
 command = "make proof"
 says = "proof: FAIL"
 

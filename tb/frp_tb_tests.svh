@@ -180,7 +180,7 @@
       inserts_since_settle = 0;
     endtask
 
-    // traffic helpers
+    // traffic tasks
     function void lookup(logic [47:0] address);
       probe_t item;
       item.address = address;
