@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice, before any design work, by engineers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only
 faults they could show. The first review looked at ordinary operation (O), at limits, errors and mode changes
-(L), and at the budgets (B). The second (S) took the plan as it stood after the first review's fixes. Each
-finding below changed the plan or the specification as stated, and no target was eased.
+(L), and at the budgets (B). The second (S) took the plan as it stood after the first review's fixes. A third
+read-through (R) took the signed-off design and its hand-off files as an integrator receives them, and its
+findings are the reason for the only RTL change after freeze (R1). Each finding below changed the plan or the
+specification as stated, and no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
 performance or margin in a narrow case. The runs named below are the testbench's, and each prints
@@ -116,8 +118,8 @@ the reference model by its own tests.
      - During an AXI reset the gate passed every core edge, so ``axi_phase`` stayed high. A core reset
        alone froze the phase register while the AXI clock ran on.
      - minor
-     - The divider and ``axi_phase`` run through all resets, so ``axi_phase`` always marks the AXI edges (see
-       S1).
+     - The divider and ``axi_phase`` run through a reset of either domain alone, so ``axi_phase`` always marks
+       the AXI edges. A joint reset stops both (see R1).
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_joint``
      - passed
    * - B1
@@ -167,8 +169,8 @@ the reference model by its own tests.
      - A joint reset held the divider so that the gate passed every core edge. The AXI logic then ran at 800 MHz
        on paths timed for 400 MHz, and the first AXI cycle after release could be one core cycle long.
      - serious
-     - The divider keeps half rate through a joint reset, and the AXI reset is released only at an edge
-       followed by a full 2.5 ns AXI cycle.
+     - The AXI clock never runs faster than half rate around a joint reset (it now stops during one, see R1),
+       and the AXI reset is released only at an edge followed by a full 2.5 ns AXI cycle.
      - ``+test=reset_joint``
      - passed
    * - S2
@@ -195,4 +197,30 @@ the reference model by its own tests.
      - Resolve updates and drains go one at a time through one update engine. A waiting resolve update, a
        snoop clear of the region or an epoch change aborts a drain that has not written.
      - ``+test=review``
+     - passed
+   * - R1
+     - Both resets low from time zero, as a reset controller drives them at power-up. The register that found
+       the first cycle of a joint reset was itself unknown, so the divider, the AXI clock, ``axi_phase`` and
+       every AXI register stayed unknown after the reset in four-state and gate-level simulation. The interface
+       chapter asked integration to hold both resets high for two cycles first.
+     - serious
+     - The AXI clock stops during a joint reset, both domains stay in reset until the first AXI edge after the
+       restart, and the registered AXI reset is loaded only at AXI edges or in a joint reset, so the AXI ports
+       are idle from the second edge. Its two-cycle paths into the AXI domain are a stated multicycle path.
+     - ``+test=reset_joint`` (CASE R1), ``make four-state`` from time zero, ``make proof``
+     - passed
+   * - R2
+     - The hand-off SDC sourced a Tcl file of the sign-off installation by an absolute path and called its
+       procedures, so it could not be read, or set no port budget, in an integrator's timer.
+     - serious
+     - The hand-off SDC of each mode is written from the final database as a self-contained file, with every
+       budget a plain number against a stated clock reference and a reason for every exception.
+     - ``make check-views`` (``runs/handoff_views.rst``)
+     - passed
+   * - R3
+     - The README opened with a picture of the placed layout, without routing or power grid.
+     - minor
+     - The README opens with the final routed layout, with cells, macros and the M8 and M9 grid. The placed
+       picture is kept in ``runs/images``.
+     - ``make picture``
      - passed

@@ -443,9 +443,10 @@ channels it draws about 1.9 W/mm2 (an estimate). Fed at one point per bump, its 
 for a feed pitch *p* of 50 um and a feed radius *r*. Feeding all straps under a 16 um pad raises *r* from about
 1 um to about 8 um, which lowers ln(*p*/*r*) from 3.9 to 1.8 and the drop to about 1.4% (an estimate).
 
-On the routed layout the whole sign-off measures 1.23% on VDD and 1.51% on VSS, worst at a clock-tree buffer on
-VDD and at a retire-queue macro's clock buffer on VSS (run record *Grid: static IR drop*). The first grid, without
-the macro grids and with M8 at a 10 um pitch, measured 3.60% and 9.26%.
+On the routed layout the whole sign-off measured 1.23% on VDD and 1.51% on VSS, worst at a clock-tree buffer on
+VDD and at a retire-queue macro's clock buffer on VSS (run record *Grid: static IR drop*). The layout rebuilt after
+the reset change measures 1.16% and 1.59% with the same grid (run record *Reset phase change: rebuild and
+closure*). The first grid, without the macro grids and with M8 at a 10 um pitch, measured 3.60% and 9.26%.
 
 Clock tree
 ----------

@@ -24,3 +24,9 @@ grid_dense_queue_btb_tags,routing,60.7,0.0,8.0,1,0,7433,59916,grid_ir_drop.rst
 signoff_ir_partial,sign-off partial (power ir slack electrical corners clocks pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
 signoff_whole_record,sign-off (pass),78.4,,4.1,1,0,7434,59939,grid_ir_drop.rst
 signoff_clean_checkout,sign-off from a clean checkout (pass),78.4,,4.1,1,0,7434,59939,clean_checkout_signoff.rst
+reset_rebuild_frozen_route,global route (failed: setup),-73.7,-2758.2,-3.5,9,,7390,59498,reset_phase_closure.rst
+reset_hold_repaired_first,global route (failed: setup),-57.2,-912.1,4.1,8,,7401,59807,reset_phase_closure.rst
+reset_second_repair,routing (sign-off electrical failed),67.4,0.0,8.5,6,0,7437,60061,reset_phase_closure.rst
+reset_port_buffers_kept,routing,149.0,0.0,6.9,22,0,7480,60078,reset_phase_closure.rst
+signoff_reset_fault_quoting,sign-off (failed: faults),149.4,,8.6,22,0,7480,60078,reset_phase_closure.rst
+signoff_reset_record,sign-off (pass),149.4,,8.6,22,0,7480,60078,reset_phase_closure.rst

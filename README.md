@@ -7,39 +7,47 @@ a 2,048-entry BTB and that buffer together. The block is built flat in ASAP7 at 
 and about 50,000 standard cells, inside an L-shaped outline that leaves the north-west corner to the
 instruction TLB and L1-I tags.
 
-![Placed layout](doc/images/layout.png)
+![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**The block is signed off.** `make signoff` from a clean checkout rebuilds every stage to GDS and gives
-**SIGNOFF PASS**, and the project's own checks pass on the same layout (`runs/clean_checkout_signoff.rst`). The
-recorded run is in `runs/grid_ir_drop.rst` and `runs/signoff.csv`, and `signoff/pending` is empty.
+**The block is signed off.** The recorded whole sign-off of the rebuilt layout gives **SIGNOFF PASS** (29
+checks passed, with the outline goal `die_area_um2`), and every own check passes on the same layout
+(`runs/reset_phase_closure.rst`, `runs/signoff.csv`). `make signoff` from a clean checkout repeats it
+(`runs/clean_checkout_signoff.rst`). `signoff/pending` is empty.
 
-The RTL is frozen at commit d196d97 (`runs/rtl_freeze.rst`). At that netlist 52% utilization gives a
+The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
+unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
+`doc/design_review.rst`). The outline did not change: 52% utilization at the frozen netlist gave a
 234.09 um x 234.09 um bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in
 `doc/plan.rst`.
 
 ## Targets and results
 
-Figures come from the recorded whole sign-off and the own checks on the final layout of commit 8f5ef53
-(`runs/grid_ir_drop.rst`), unless the last column names another run. Timing and power figures through the
-macros rest on their typical-only views and are estimates.
+Figures come from the recorded whole sign-off and the own checks on the final layout of the rebuild after the
+reset change (`runs/reset_phase_closure.rst`, `runs/signoff.csv`), unless the last column names another run.
+Timing and power figures through the macros rest on their typical-only views and are estimates.
 
 | Target (specification) | Limit | Measured | Check |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +78.4 ps (func), +5.3 ns (shift) | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.1 ps (worst of both modes and corners) | sign-off `slack` |
-| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 40.7 ps (SS), 32.0 ps (FF); axi_clk 5.6 ps, 4.6 ps | `make clock-report` |
-| Insertion delay | 350 ps core, 420 ps AXI | 251.3 ps, 229.4 ps | `make clock-report` |
-| SLVT share of cells | 35% | 1.5% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.71% | `make hold-area` |
-| Static IR drop per rail | 2% | VDD 1.23%, VSS 1.51% | sign-off `ir` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps (func), +5.3 ns (shift) | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.6 ps at FF (both modes), +28.0 ps at SS | sign-off `slack` |
+| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 36.2 ps (SS), 34.8 ps (FF); axi_clk 6.8 ps, 5.7 ps | `make clock-report` |
+| Insertion delay | 350 ps core, 420 ps AXI | 250.1 ps, 222.1 ps | `make clock-report` |
+| SLVT share of cells | 35% | 7.8% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.87% | `make hold-area` |
+| Static IR drop per rail | 2% | VDD 1.16%, VSS 1.59% | sign-off `ir` |
+| Outline | 54,800 um2 (locked at RTL freeze) | 54,798 um2 (234.09 um box) | sign-off `goals` |
 | Starting utilization | 52% | 51.8% at the floorplan, 54.9% final over the L | `make check-floorplan`, `make utilization` |
 | Lookup rate, retire rate | 100 per 100 cycles | 100, 100 | bench `+test=workload` |
 | Lookup latency | at most 4 cycles | 4 | bench `+test=workload` |
 | Region entry to searchable slot 0 | at most 7 cycles | 6 | bench `+test=workload` |
-| Cells | about 50,000 | 49,573 after synthesis, 59,939 placed | sign-off `size`, `placement` |
+| Cells | about 50,000 | 49,589 after synthesis, 60,078 placed | sign-off `size`, `placement` |
 | DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | `make scan-shift`, `make four-state` |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown, from time zero and from resets high first | `make scan-shift`, `make four-state` |
+| Hand-off views | read standalone by an integrator's timer | every port constrained in both modes, worst slack within 0.9 ps of sign-off's | `make check-views` (`runs/handoff_views.rst`) |
+
+The multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by
+the testbench.
 
 ## Known weaknesses
 
@@ -47,17 +55,17 @@ macros rest on their typical-only views and are estimates.
   own clock paths. Every timing figure through a macro rests on its typical-only view.
 - The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT
   and SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
-- In four-state simulation the AXI clock divider gets a known phase only if both reset inputs are high for two
-  core cycles before the first joint reset (the power-up rule of the interface chapter). In silicon it starts
-  in either phase.
-- Global routing leaves one gcell edge one track over the 25% reserve. Detailed routing closes it with no
-  violation.
-- Hold slack is thin: +4.1 ps on a shift-mode path into the AXI registers and +5.8 ps in function, into a slot
-  macro.
+- In shift mode an OpenSTA timer passes no rising edge through the kit's clock gate while `scan_en` is high,
+  because of a condition on the gate's clock arc in the kit's Liberty. Sign-off removes it, and so must an
+  integrator's timer (`doc/integration.rst`).
+- The hand-off SPEF is the router's extraction. On the final layout its worst paths read within 0.5 ps of
+  sign-off's, but on an earlier layout an inner path read 15.8 ps worse in setup and 1.0 ps better in hold.
+- Hold slack is +8.6 ps at FF. Flat timing at the core level may read a few picoseconds less.
+- Global routing leaves 22 gcell edges over the routing reserve. Detailed routing ends with no violation.
 - The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
   and the macro grids' vias were checked only in those windows.
 - M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
-- Layout repair moves most logic to RVT (about 80% of cells), where the plan expected LVT first. No target is
+- Layout repair moves most logic to RVT (about 71% of cells), where the plan expected LVT first. No target is
   affected, and every flop and clock buffer is LVT or SLVT.
 
 ## Building and testing
@@ -69,9 +77,11 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants, the reference
 model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof
-of the placed netlist against the RTL, the early sign-off on the placed DEF and the floorplan check. `make
-signoff` rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off and the
-own checks (`make own-checks`; `make own-checks-help` lists them).
+of the placed netlist against the RTL, the proof of the clocking unit's rules (`make proof`), the early
+sign-off on the placed DEF and the floorplan check. `make signoff` rebuilds every stage to GDS and the hand-off
+views (`make views`) and runs the whole sign-off, the own checks (`make own-checks`; `make own-checks-help`
+lists them) and the check of the hand-off views (`make check-views`). `make picture` draws the layout picture
+above from the final layout.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each
@@ -84,11 +94,12 @@ generated file and is not committed.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top module `frp` |
 | `tb/` | Top-level testbench, SRAM models (`tb/macros`), scan and four-state benches |
+| `formal/` | Proof of the clocking unit's rules |
 | `model/` | Reference model in Python |
 | `tests/` | Tests of the model and of the own checks, with their inputs in `tests/cases` |
 | `constraints/` | SDC for the functional and the shift mode |
 | `flow/` | Layout stages, from floorplan to final views |
-| `scripts/` | Own checks, floorplan check, GDS merge and picture |
+| `scripts/` | Own checks, floorplan check, check of the hand-off views, GDS merge and picture |
 | `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Plan, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
