@@ -753,6 +753,9 @@ def main():
     try:
         inputs = work / "inputs"
         inputs.mkdir()
+        # Liberty copies made inside the repository are staged as well, because the sessions cannot see it.
+        for corner, paths in libs.items():
+            libs[corner] = [str(stage(path, inputs)) if ROOT in Path(path).parents else path for path in paths]
         views = Path(args.views)
         sessions = {}
         diagnostics = {}
