@@ -11,3 +11,4 @@ ASAP7 block at 800 MHz.
    interface
    integration
    design_review
+   release

@@ -1,0 +1,114 @@
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Lenticular-FRP to chip integration: the signed-off layout of the block at
+full size, with its views, constraints and integration notes. The release commit carries the annotated tag
+``v1.0``. Every file of the release is built from it by ``make signoff``, and nothing generated is committed.
+
+Sign-off
+--------
+
+``make signoff`` in a clean checkout of the release commit rebuilt every stage from synthesis to the merged
+GDS and the hand-off views, ran the whole sign-off, the own checks and the check of the hand-off views, and gave
+**SIGNOFF PASS** (run record *Release 1.0 from a clean checkout*). Its figures equal those of the recorded run
+(run record *Reset phase change: rebuild and closure*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Result
+     - Check
+   * - Setup at SS, 5% OCV, 38 ps uncertainty
+     - slack >= 0
+     - +149.4 ps (func), +5.3 ns (shift)
+     - sign-off ``slack``
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +8.6 ps at FF, +28.0 ps at SS
+     - sign-off ``slack``
+   * - Skew at flops and SRAM clock pins
+     - 80 ps
+     - ``core_clk`` 36.2 ps (SS), 34.8 ps (FF), ``axi_clk`` 6.8 ps, 5.7 ps
+     - ``make clock-report``
+   * - Insertion delay at SS
+     - 350 ps core, 420 ps AXI
+     - 250.1 ps, 222.1 ps
+     - ``make clock-report``
+   * - SLVT share of cells
+     - 35%
+     - 7.8%
+     - ``make slvt-share``
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 1.87%
+     - ``make hold-area``
+   * - Static IR drop per rail
+     - 2%
+     - VDD 1.16%, VSS 1.59%
+     - sign-off ``ir``
+   * - Outline
+     - 54,800 um2
+     - 54,798 um2, L of 48,709 um2
+     - sign-off ``goals``
+   * - Lookup and retire rate, lookup latency, region entry to slot 0
+     - 100%, 100%, 4 cycles, 7 cycles
+     - 100%, 100%, 4 cycles, 6 cycles
+     - bench ``+test=workload``
+   * - DRC, LVS, routing
+     - no marker, clean
+     - 0, clean, 0 router violations
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90%; 85% and 70% caught
+     - 100% lines and branches; 30 of 30 and 20 of 20
+     - sign-off ``coverage``, ``mutants``
+
+The block has 49,589 cells after synthesis and 60,078 in the final layout, of which 7.8% are SLVT.
+
+Hand-off files
+--------------
+
+``make views`` writes them into ``build/flow/views/``. The integration notes, section *Hand-off views*, give
+each file's use, the mode and corner it was written for and what it was checked with. ``make check-views``
+reads them as an integrator does (run record *Hand-off views*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``frp.gds``
+     - Routed layout with the kit's cells merged. The macros are empty cells, since the kit ships no layout
+       for them.
+   * - ``frp.lef``
+     - Abstract: outline, pins, obstructions cut to the L
+   * - ``frp_slow.lib``, ``frp_fast.lib``
+     - Timing models of the functional mode at SS and FF
+   * - ``frp.v``
+     - Routed netlist without taps and fill
+   * - ``frp.spef``
+     - Parasitics of the routed layout, the router's extraction
+   * - ``func.sdc``, ``shift.sdc``
+     - Standalone constraints of each mode, with the reason of every exception
+   * - ``macro_clock_arrivals.tsv``
+     - Clock arrival at each of the 22 macro clock pins at SS and FF
+
+What was not checked, or rests on estimates
+-------------------------------------------
+
+- The SRAM macros have typical-only timing views that state no internal clock delay. Every timing figure
+  through a macro, the skew and macro clock arrivals, the timing models and the SDC's 10% derate on the macros
+  rest on them and are estimates. Their power is the specification's estimate, spread evenly.
+- The kit's DRC deck runs on a sample of the die, 116 of 576 windows of 10 um.
+- The own scan-shift and four-state simulations map the LVT and SLVT cells onto the kit's RVT models, which are
+  the only functional models it ships, and the clock gate onto a model of the project's own.
+- In shift mode an OpenSTA timer needs the kit's clock-gate Liberty without the condition on its clock arc,
+  as sign-off reads it (integration notes, *Known weaknesses*).
+- The hand-off SPEF is the router's extraction, not sign-off's. On the released layout the worst paths agree
+  within 0.5 ps.
+- No timing model is written for shift mode or for the typical corner.
+- Flat timing with the core was not run. The block's hold margin is +8.6 ps at FF.
+
+Nothing is open: the pending list of the sign-off configuration is empty.

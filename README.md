@@ -9,10 +9,13 @@ instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**The block is signed off.** The recorded whole sign-off of the rebuilt layout gives **SIGNOFF PASS** (29
-checks passed, with the outline goal `die_area_um2`), and every own check passes on the same layout
-(`runs/reset_phase_closure.rst`, `runs/signoff.csv`). `make signoff` from a clean checkout repeats it
-(`runs/clean_checkout_signoff.rst`). `signoff/pending` is empty.
+**Release 1.0 is signed off.** It is tagged `v1.0`, and `doc/release.rst` names its commit, what it contains
+and what rests on estimates. `make signoff` from a clean checkout of the release commit rebuilds every stage to
+GDS and the hand-off views and gives **SIGNOFF PASS** (29 checks passed, with the outline goal
+`die_area_um2`), and every own check and the check of the hand-off views pass on the same layout
+(`runs/release_1_0.rst`). The figures below equal those of the recorded whole sign-off
+(`runs/reset_phase_closure.rst`, `runs/signoff.csv`). Nothing is open: `signoff/pending` is empty, and the
+known weaknesses are listed below.
 
 The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
 unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
