@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 is the first hand-off of Lenticular-FRP to chip integration: the signed-off layout of the block at
-full size, with its views, constraints and integration notes. The release commit carries the annotated tag
-``v1.0``. Every file of the release is built from it by ``make signoff``, and nothing generated is committed.
+full size, with its views, constraints and integration notes. The release commit is e205ebe, which carries the
+annotated tag ``v1.0``. Every file of the release is built from it by ``make signoff``, and nothing generated is
+committed. Later commits add only the record of its clean-checkout run and this commit's name.
 
 Sign-off
 --------

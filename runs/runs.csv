@@ -31,3 +31,4 @@ reset_port_buffers_kept,routing,149.0,0.0,6.9,22,0,7480,60078,reset_phase_closur
 signoff_reset_fault_quoting,sign-off (failed: faults),149.4,,8.6,22,0,7480,60078,reset_phase_closure.rst
 signoff_reset_record,sign-off (pass),149.4,,8.6,22,0,7480,60078,reset_phase_closure.rst
 signoff_clean_checkout_reset,sign-off from a clean checkout (pass; views check failed in the clone),149.4,,8.6,22,0,7480,60078,clean_checkout_signoff.rst
+signoff_release_1_0_clean_checkout,sign-off from a clean checkout (pass),149.4,,8.6,22,0,7480,60078,release_1_0.rst

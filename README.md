@@ -9,8 +9,8 @@ instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Release 1.0 is signed off.** It is tagged `v1.0`, and `doc/release.rst` names its commit, what it contains
-and what rests on estimates. `make signoff` from a clean checkout of the release commit rebuilds every stage to
+**Release 1.0 is signed off.** Its commit is e205ebe, tagged `v1.0`, and `doc/release.rst` gives what it
+contains and what rests on estimates. `make signoff` from a clean checkout of the release commit rebuilds every stage to
 GDS and the hand-off views and gives **SIGNOFF PASS** (29 checks passed, with the outline goal
 `die_area_um2`), and every own check and the check of the hand-off views pass on the same layout
 (`runs/release_1_0.rst`). The figures below equal those of the recorded whole sign-off
