@@ -215,7 +215,7 @@ the reference model by its own tests.
      - serious
      - The hand-off SDC of each mode is written from the final database as a self-contained file, with every
        budget a plain number against a stated clock reference and a reason for every exception.
-     - ``make check-views`` (``runs/handoff_views.rst``)
+     - ``make check-views`` (run record *Hand-off views*)
      - passed
    * - R3
      - The README opened with a picture of the placed layout, without routing or power grid.
