@@ -10,7 +10,9 @@ REPORTS  = $(B)/reports
 LOGS     = $(B)/logs
 HASH     = $(B)/hash
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+DESIGN_JSON ?= design.json
+RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(DESIGN_JSON) 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC   = constraints/func.sdc
 SYNTH_DIR  = $(B)/synth
 NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
@@ -73,8 +75,12 @@ $(B)/8_cts.odb: $(PLACED).odb $(SETUP) $(call stamp,flow/cts.tcl flow/reports.tc
 $(B)/9_route.odb: $(B)/8_cts.odb $(SETUP) $(call stamp,flow/route.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/route.tcl)
 
+ifeq ($(ECO_NAME),)
 $(B)/10_eco.odb: $(B)/9_route.odb $(SETUP) $(call stamp,flow/eco.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/eco.tcl)
+endif
+
+include eco/eco.mk
 
 $(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/final.tcl)
@@ -150,13 +156,21 @@ check-views: views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
-SIGNOFF_OUT = build/signoff/full
+# make signoff signs off release 1.0 and then the engineering change on top of it.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT    ?= build/signoff/full
+
+signoff:
+	rm -f build/signoff/levels.failed
+	$(MAKE) --no-print-directory signoff-level || echo "release 1.0" >> build/signoff/levels.failed
+	$(MAKE) --no-print-directory eco-signoff-level || echo "$(ECO)" >> build/signoff/levels.failed
+	@if [ -e build/signoff/levels.failed ]; then echo "failed: $$(cat build/signoff/levels.failed)"; exit 1; fi
 
 # The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
-signoff: views
+signoff-level: views
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	rm -f $(SIGNOFF_OUT).failed
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL).def \
 	  CHECK_NETLIST=$(FINAL).v || (mkdir -p $(dir $(SIGNOFF_OUT)); echo own-checks >> $(SIGNOFF_OUT).failed))
 	$(MAKE) --no-print-directory check-views || echo check-views >> $(SIGNOFF_OUT).failed
@@ -168,7 +182,7 @@ check-floorplan: $(PLACED).odb
 	  --report $(REPORTS)/check_floorplan.rpt
 
 early: $(PLACED).odb
-	signoff run signoff/$(DESIGN).toml --early $(PLACED).def --out $(B)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(B)/early
 
 # equivalence
 LEC_DIR = $(B)/lec
@@ -196,7 +210,10 @@ $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 # continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO)_ci
 	python3 -m pytest -q tests
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) proof
@@ -208,4 +225,4 @@ include scripts/checks.mk
 clean:
 	rm -rf $(B)
 
-.PHONY: synth floorplan place cts route eco final views signoff check-floorplan early equivalence picture ci clean FORCE
+.PHONY: synth floorplan place cts route eco final views signoff signoff-level eco-src check-floorplan early equivalence picture ci clean FORCE

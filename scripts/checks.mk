@@ -68,8 +68,8 @@ FOUR_STATE = python3 scripts/four_state.py --kit $(CELL_MODELS) --macros $(MACRO
 HIGH_FIRST = --plusargs +resets_high_first
 
 four-state-rtl:
-	@$(FOUR_STATE) --design design.json --out $(CHECKS)/four_state/rtl
-	@$(FOUR_STATE) --design design.json $(HIGH_FIRST) --out $(CHECKS)/four_state/rtl_high_first
+	@$(FOUR_STATE) --design $(DESIGN_JSON) --out $(CHECKS)/four_state/rtl
+	@$(FOUR_STATE) --design $(DESIGN_JSON) $(HIGH_FIRST) --out $(CHECKS)/four_state/rtl_high_first
 
 four-state-netlists: $(CHECK_NETLIST)
 	@$(FOUR_STATE) --netlist $(NETLIST) --out $(CHECKS)/four_state/synth
@@ -81,7 +81,7 @@ four-state: four-state-rtl four-state-netlists
 
 # all of them
 # Flat timing across a hierarchy is not among them, because the block is one flat level.
-OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof
+OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof $(ECO_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -101,6 +101,7 @@ own-checks-help:
 	@echo "scan-shift      a pattern through all $(SCAN_CHAINS) chains of the latest netlist, polarity and length"
 	@echo "four-state      no unknown control output after a joint reset, RTL and netlists"
 	@echo "proof           the clocking unit's rules behind the multicycle path on the registered AXI reset"
+	@echo "bench-runs      (engineering changes) the frozen release's bench runs that the change's sign-off leaves out"
 	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
 
 .PHONY: clock-report hold-area slvt-share utilization scan-shift four-state four-state-rtl four-state-netlists \
