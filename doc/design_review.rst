@@ -6,8 +6,10 @@ requirements and the plan. They worked concrete cases through it, recomputed its
 faults they could show. The first review looked at ordinary operation (O), at limits, errors and mode changes
 (L), and at the budgets (B). The second (S) took the plan as it stood after the first review's fixes. A third
 read-through (R) took the signed-off design and its hand-off files as an integrator receives them, and its
-findings are the reason for the only RTL change after freeze (R1). Each finding below changed the plan or the
-specification as stated, and no target was eased.
+findings are the reason for the only RTL change after freeze (R1). The replay-threshold change of release 1.1 (E)
+was reviewed by an engineer who had no part in it and was given only the specification and the plan of the
+change. Each finding below changed the plan or the specification as stated, or says why it needed no change, and
+no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
 performance or margin in a narrow case. The runs named below are the testbench's, and each prints
@@ -223,4 +225,71 @@ the reference model by its own tests.
      - The README opens with the final routed layout, with cells, macros and the M8 and M9 grid. The placed
        picture is kept in ``runs/images``.
      - ``make picture``
+     - passed
+   * - E1
+     - The plan joins each new register to the nearest leaf net of the AXI clock. Behind a clock gate enabled
+       only by reads, a ``CTRL`` write of 0xA with no read in its AXI cycle would not load the threshold.
+     - serious
+     - No change. The AXI divider's gate is the block's only clock gate, so every leaf net of ``axi_clk`` carries
+       the ungated AXI clock. The change script takes only leaf nets of registers timed by ``axi_clk`` and stops
+       unless the leaf is driven by a buffer of that tree.
+     - Sign-off ``gatesim`` (``+test=threshold`` on the layout netlist) and ``clocks``
+     - passed
+   * - E2
+     - A threshold write near the tag check had no stated cycle, so a write at AXI edge A against a check in the
+       cycle that begins at A could count either way.
+     - serious
+     - *Interface and behaviour* states the cycle of the tag check (the cycle that ends at E+5) and that a write
+       at AXI edge A is in force from the core cycle that begins at A.
+     - ``+test=threshold`` (CASE TH-D, writes at E+1 to E+5)
+     - passed
+   * - E3
+     - If the net given the new AND also fed the slot frame's enables or the pair counter, they would stop
+       loading on a read that fails only the threshold, and the layout would differ from the RTL.
+     - serious
+     - The change script stops unless the net has exactly two loads, the FP_REPLAYS event register and the
+       gate that drives unpacking's input.
+     - Sign-off ``equiv`` and ``rtl``
+     - passed
+   * - E4
+     - If the read data register loaded one AXI edge after the read's acceptance, a term ANDed with the read
+       acceptance would set bits 3:2 on the wrong edge, and a read after a write of 0xE would return 0x2.
+     - serious
+     - No change. The read data register loads at the read's acceptance, and the new term is ANDed with the
+       registered AXI reset, so ``RDATA`` stays zero after an AXI reset.
+     - Sign-off ``equiv`` and ``rtl``, ``+test=threshold`` (CASE TH-E, TH-F)
+     - passed
+   * - E5
+     - Two new registers on the chains change their lengths and, since every link inverts, their polarity. A
+       link from a core-clock register to an AXI register could miss hold in shift mode.
+     - serious
+     - Each new register joins one of the shortest chains, so the 16 chains still differ by one register at
+       most. The scan-shift check traces lengths and polarity from the layout netlist, and sign-off times
+       shift mode at both corners.
+     - ``make scan-shift`` on the change's layout, sign-off ``slack`` (shift)
+     - passed
+   * - E6
+     - With the threshold at 2, a footprint lowered to confidence 1 is never replayed again, so it is never
+       lowered to zero and rebuilt, and each entry of its region spends a store read for nothing.
+     - minor
+     - No change, since the threshold is meant to keep such footprints out. *Interface and behaviour* states
+       that such a footprint stays until a snoop clear, an epoch change or another region's close at its index
+       replaces it, or the threshold is lowered.
+     - ``+test=threshold`` (CASE TH-A, TH-C)
+     - passed
+   * - E7
+     - *Interface and behaviour* still gave ``CTRL`` bits 3:2 as reading zero and ``FP_REPLAYS`` as counting
+       every read whose tag check passed. Software that writes all ones to ``CTRL`` would get a threshold of 3.
+     - minor
+     - The register table, the replay rules and a table of the changes of release 1.1 state the new field, and
+       the note on writing ones.
+     - *Interface and behaviour*, *Changes in release 1.1*
+     - done
+   * - E8
+     - Equivalence of the layout netlist with the patched RTL's own synthesis compares two netlists, and alone
+       it says nothing of the RTL.
+     - minor
+     - The change's sign-off runs both comparisons: ``equiv`` with the patched RTL's own synthesis and ``rtl``
+       with the patched RTL.
+     - Sign-off ``equiv`` and ``rtl``
      - passed

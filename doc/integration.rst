@@ -10,6 +10,14 @@ Figures below come from the final layout of the run record *Hand-off views*, unl
 record holds the ``make check-views`` run against the recorded whole sign-off of the same layout. Figures that pass
 through a macro rest on the macros' typical-only timing views and are estimates.
 
+Release 1.1 keeps the outline, the pins, the power grid, the clock tree and every budget of release 1.0. Its
+layout is that of release 1.0 with 19 cells added for the replay threshold, and no cell moved (run record
+*Replay threshold: engineering change on the routed 1.0 layout*). ``make eco-views`` writes its views, which
+``make eco-check-views`` checked as for release 1.0. Three figures move. The macro clock arrivals change by
+0.1 ps at most. The AXI budgets of the hand-off SDC count from ``u_axi_regs.read_data[1]$_DFFE_PP_/CLK``, at
+219.8 ps at SS and 140.7 ps at FF, because the two new AXI registers moved the mean. Worst slack at the views
+is +149.9 ps setup and +8.9 ps hold. The figures below are those of release 1.0.
+
 Outline and notch
 -----------------
 

@@ -333,9 +333,19 @@ It then starts a replay when replay is enabled, no sweep is running, and its reg
 list.
 
 A replay reads the tag and slot words of its index in one access. It goes on when the tag word is valid, its region
-tag and epoch match, and counts in ``FP_REPLAYS``. Its non-empty slots are then inserted into the replay buffer,
-two slots a cycle in slot order. Each becomes an entry with the full PC (region and offset), the full target
-(decoded from its form) and the type.
+tag and epoch match, and its confidence is at least the replay threshold (``CTRL`` bits 3:2), and it then counts in
+``FP_REPLAYS``. Its non-empty slots are then inserted into the replay buffer, two slots a cycle in slot order. Each
+becomes an entry with the full PC (region and offset), the full target (decoded from its form) and the type.
+
+The threshold that counts is the one in force in the core cycle in which the tag word is checked. With the store
+port free, that is the cycle that ends at edge E+5 for a region-entry lookup accepted at edge E. A ``CTRL`` write at
+AXI edge A is in force from the core cycle that begins at A, so a check in that cycle uses the new value and a
+check in the cycle that ends at A the old one. A valid footprint
+has a confidence of 1 to 3, so thresholds 0 and 1 replay every valid footprint. A read that fails only the
+threshold inserts nothing and is not counted, and its region stays on the recent-replay list like that of any
+granted read. Because only a replay can lower a confidence and a close keeps it, a footprint below the threshold
+stays in the store unreplayed until a snoop clear, an epoch change or another region's close at its index
+replaces it, or the threshold is lowered.
 
 The recent-replay list holds the last four regions whose replay read was granted. A region leaves it when it is
 pushed out, when a snoop clear of the region is granted, when a close writes a footprint of the region, and at an
@@ -471,7 +481,7 @@ an AXI reset, and otherwise holds the last data read.
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 capture enable, bit 1 replay enable. Other bits read zero.
+     - Bit 0 capture enable, bit 1 replay enable, bits 3:2 replay threshold. Other bits read zero.
    * - 0x004
      - ``EPOCH``
      - RW
@@ -521,7 +531,7 @@ an AXI reset, and otherwise holds the last data read.
      - ``FP_REPLAYS``
      - RO
      - 0
-     - Replay reads whose tag check passed.
+     - Replay reads whose tag check and threshold passed.
    * - 0x118
      - ``DROPPED``
      - RO
@@ -578,6 +588,28 @@ at zero. The clear acts during both core cycles of the AXI cycle after the write
      - ``arvalid``, ``arready``, ``araddr[11:0]``, ``arprot[2:0]``
    * - read data
      - ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+
+Changes in release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``CTRL`` bits 3:2
+     - read zero, writes ignored
+     - replay threshold, RW, reset 0
+   * - Replay read goes on
+     - tag word valid, region tag and epoch equal
+     - also confidence at least the threshold
+   * - ``FP_REPLAYS``
+     - reads whose tag check passed
+     - reads whose tag check and threshold passed
+
+Software that wrote ones to ``CTRL`` bits 3:2 under release 1.0 sets a threshold of 3 under release 1.1, which
+replays only footprints that have not mispredicted.
 
 Scan
 ----

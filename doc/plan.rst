@@ -666,3 +666,74 @@ phase. From the second edge of the joint reset every control output must be know
 low. The 800 cycles include the init sweep, an ``EPOCH`` write with its sweep, a counter clear and two snoops.
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
+
+Engineering changes
+-------------------
+
+A change after a release is made as an engineering change order on the frozen design. The release's RTL,
+testbench, model and scripts stay as they are, so that ``make`` still rebuilds the release's database and a
+checkout of its tag still signs off. Each RTL, testbench or model change is a patch in ``eco/NAME``, which make
+applies to a copy of the sources in ``build/NAME/src``. The layout change is a script, ``flow/NAME.tcl``, that
+edits the release's routed database, and the flow is not run again. The final stage and the hand-off views are
+then built from the edited database by the release's own scripts. The change has its own sign-off
+configuration, ``signoff/frp_NAME.toml``. It includes the specification's locked limits unchanged, adds a
+``[frozen]`` table against the release's final layout, and sets the change's own targets as goals. ``make
+signoff`` signs off the release and then each change, and ``make eco-TARGET`` runs any target on the change.
+
+Replay threshold (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the replay threshold in ``CTRL`` bits 3:2 (*Interface and behaviour*, *Changes in release 1.1*).
+The RTL change is confined to three units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - AXI registers
+     - Two registers on the AXI clock, reset by the registered AXI reset and loaded with write data bits 3:2 by
+       the enable of the other ``CTRL`` bits. Read-back of word 0 returns them in bits 3:2.
+   * - Footprint store
+     - The confidence bits of the tag-word register go to the replay unit beside the 32 bits it already had.
+   * - Replay
+     - ``pass`` is the 1.0 tag check ANDed with confidence >= threshold, and sets unpacking and the
+       ``FP_REPLAYS`` event. The slot frame and the pair counter still load on the tag check alone, which keeps
+       their 258 enables out of the change. Without unpacking they make no insert.
+
+The layout change is a hand edit, which is smaller than the fan-in cones of the changed registers copied from
+the new synthesis. It reuses nets that the frozen netlist already has, each found by query from the registers
+around it and checked for its structure before use: the hold and keep nets of the ``CTRL`` write enable, the
+inverted write data of ``EPOCH`` bits 2 and 3, the read data hold net and the word-0 decode of the read
+multiplexer, the registered AXI reset, the tag-word confidence bits and the net that feeds both the
+``FP_REPLAYS`` event and unpacking. On these it adds 13 cells: the two scan registers, their two load gates, two
+inverters, four gates of read-back, two of the compare (an AND and an inverted majority) and the AND on the pass
+net. Each cell goes to the filler sites nearest the middle of the cells it connects to, and only filler is taken
+out. Each register joins the leaf net of the AXI clock whose register lies nearest, and the chain link that it
+lengthens least among the shortest chains. The changed nets are routed again incrementally, and setup, hold and
+slew are repaired on the new cells and the changed nets alone, with every other cell and net held as it is.
+
+The change's goals follow from the size of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - No cell of the frozen layout moves.
+   * - ``cells_added``
+     - 28
+     - The 13 cells of the patch, and at most one repair buffer on each of its 13 new nets and 2 cut chain
+       links.
+   * - ``cells_resized``
+     - 9
+     - At most one new size for the driver of each of the 9 reused nets that take a new load.
+   * - ``nets_rerouted``
+     - 60
+     - The 13 new nets, the 9 reused nets, the 3 nets whose loads move, the 2 chain links, 2 scan enables and 1
+       clock leaf (30), doubled for repair buffers and for neighbours that the router moves.

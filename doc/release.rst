@@ -1,13 +1,128 @@
+Releases
+========
+
+Each release is a signed-off layout of Lenticular-FRP with its views, constraints and integration notes. Release
+1.0 is the first hand-off. Release 1.1 adds the replay threshold as an engineering change on the routed layout of
+release 1.0, which stays frozen. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the
+change and signs off release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the replay threshold in ``CTRL`` bits 3:2 (*Interface and behaviour*, *Changes in release
+1.1*). The release commit carries the annotated tag ``v1.1``. Its RTL, testbench and model changes are the
+patches in ``eco/eco1``, and its layout is the script ``flow/eco1.tcl`` on the final database of release 1.0
+(plan, *Engineering changes*). Every figure below comes from the sign-off of the change recorded in the release
+commit (run record *Replay threshold: engineering change on the routed 1.0 layout*) and was repeated by
+``make signoff`` in a clean checkout of that commit (run record *Release 1.1 from a clean checkout*).
+
+Sign-off
+~~~~~~~~
+
+The change's configuration, ``signoff/frp_eco1.toml``, includes the specification's locked limits unchanged,
+holds the layout to the frozen release (pins, outline, placement and clock tree; the two new registers are the
+only new clock sinks) and sets the change's goals. It gave **SIGNOFF PASS**, also with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Check
+   * - Cells moved, added, resized
+     - 0, 28, 9 (goals of the change)
+     - 0, 19, 0
+     - sign-off ``frozen``, ``goals``
+   * - Nets rerouted
+     - 60 (goal of the change)
+     - 42
+     - sign-off ``frozen``, ``goals``
+   * - Setup at SS, 5% OCV, 38 ps uncertainty
+     - slack >= 0
+     - +149.6 ps (func), +5.3 ns (shift)
+     - sign-off ``slack``
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +8.8 ps at FF, +28.2 ps at SS
+     - sign-off ``slack``
+   * - Skew at flops and SRAM clock pins
+     - 80 ps
+     - ``core_clk`` 36.2 ps (SS), 34.8 ps (FF), ``axi_clk`` 6.8 ps, 5.7 ps
+     - ``make eco-clock-report``
+   * - Insertion delay at SS
+     - 350 ps core, 420 ps AXI
+     - 250.1 ps, 222.1 ps
+     - ``make eco-clock-report``
+   * - SLVT share of cells, hold buffers
+     - 35%, under 10% of cell area
+     - 7.8%, 1.87%
+     - ``make eco-slvt-share``, ``make eco-hold-area``
+   * - Static IR drop per rail
+     - 2%
+     - VDD 1.16%, VSS 1.59%
+     - sign-off ``ir``
+   * - Outline, utilization
+     - 54,800 um2, outline unchanged
+     - 54,798 um2, 55.0% over the L
+     - sign-off ``goals``, ``make eco-utilization``
+   * - Lookup and retire rate, lookup latency, region entry to slot 0
+     - 100%, 100%, 4 cycles, 7 cycles
+     - 100%, 100%, 4 cycles, 6 cycles
+     - bench ``+test=workload``
+   * - DRC, LVS, routing
+     - no marker, clean
+     - 0, clean, 0 router violations
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90%; 26 of 30 and 14 of 20 caught
+     - 100% lines and branches; 30 of 30 and 20 of 20
+     - sign-off ``coverage``, ``mutants``
+   * - Scan shift, four-state
+     - every chain, no unknown control output
+     - 16 chains of 564 to 565 flops; none unknown
+     - ``make eco-scan-shift``, ``make eco-four-state``
+   * - Equivalence
+     - layout netlist equal to the patched RTL
+     - proved against the patched RTL's own synthesis and against the RTL
+     - sign-off ``equiv``, ``rtl``
+   * - Hand-off views
+     - read standalone by an integrator's timer
+     - every port constrained in both modes
+     - ``make eco-check-views``
+
+The patched RTL gives 49,079 cells after synthesis (49,059 by sign-off's count), and the change's layout
+60,097 standard cells. The testbench run ``+test=random +seed=2`` of release 1.0, which the change's sign-off
+bench leaves out to make room for ``+test=threshold``, passes on the patched RTL (``make eco-bench-runs``).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make eco-views`` writes the same files as release 1.0, built from the change's layout, into
+``build/eco1/flow/views/``.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 holds for release 1.1. Besides that:
+
+- The mutants drawn by sign-off miss the new logic. Eleven mutants of it were run by hand on a copy of the
+  patched RTL, outside sign-off, and ten were caught. The one left, the pair counter loaded on the full pass
+  condition instead of the tag check, changes no output.
+- ``+test=threshold`` writes the threshold around a tag check only with the store port free.
+- No random traffic runs with a threshold other than 0.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the first hand-off of Lenticular-FRP to chip integration: the signed-off layout of the block at
 full size, with its views, constraints and integration notes. The release commit is e205ebe, which carries the
 annotated tag ``v1.0``. Every file of the release is built from it by ``make signoff``, and nothing generated is
-committed. Later commits add only the record of its clean-checkout run and this commit's name.
+committed. The three commits after it add only the record of its clean-checkout run, this commit's name and a
+citation fix, and release 1.1 follows them.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` in a clean checkout of the release commit rebuilt every stage from synthesis to the merged
 GDS and the hand-off views, ran the whole sign-off, the own checks and the check of the hand-off views, and gave
@@ -69,7 +184,7 @@ GDS and the hand-off views, ran the whole sign-off, the own checks and the check
 The block has 49,589 cells after synthesis and 60,078 in the final layout, of which 7.8% are SLVT.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes them into ``build/flow/views/``. The integration notes, section *Hand-off views*, give
 each file's use, the mode and corner it was written for and what it was checked with. ``make check-views``
@@ -97,7 +212,7 @@ reads them as an integrator does (run record *Hand-off views*).
      - Clock arrival at each of the 22 macro clock pins at SS and FF
 
 What was not checked, or rests on estimates
--------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros have typical-only timing views that state no internal clock delay. Every timing figure
   through a macro, the skew and macro clock arrivals, the timing models and the SDC's 10% derate on the macros

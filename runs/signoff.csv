@@ -16,3 +16,20 @@ frp,setup_slack_ns,0.149426
 frp,synth_cells,49589
 frp,timed_endpoints,42208
 frp,wire_length_um,633916
+frp_eco1,bench_lookup_latency_cycles,4
+frp_eco1,bench_lookup_rate_pct,100
+frp_eco1,bench_replay_latency_cycles,6
+frp_eco1,bench_retire_rate_pct,100
+frp_eco1,cell_area_um2,7482.3
+frp_eco1,core_area_um2,54798.1
+frp_eco1,die_area_um2,54798.1
+frp_eco1,excepted_endpoints,194
+frp_eco1,exceptions,4
+frp_eco1,hold_slack_ns,0.008791
+frp_eco1,multicycles,3
+frp_eco1,period_ns,1.25
+frp_eco1,power_mw,91.1547
+frp_eco1,setup_slack_ns,0.149611
+frp_eco1,synth_cells,49059
+frp_eco1,timed_endpoints,42216
+frp_eco1,wire_length_um,634840

@@ -81,8 +81,8 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "AxPROT is ignored, address bits 1:0 are not decoded, and every writable bit lies in bits 3:0 of byte lane 0"
 
 [[fault]]
-name = "bench_runs_catch_stuck_pair"
-build = '''sed -i '/^+/s/: pair + 2.d1;$/: pair;/' eco/eco1/rtl.patch'''
+name = "bench_runs_catch_stuck_counters"
+build = '''sed -i 's/values\[i\] + 32.d1;/values[i];/' rtl/frp_counters.sv'''
 command = "make eco-bench-runs"
 says = "bench runs: FAIL"
 

@@ -9,13 +9,14 @@ instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Release 1.0 is signed off.** Its commit is e205ebe, tagged `v1.0`, and `doc/release.rst` gives what it
-contains and what rests on estimates. `make signoff` from a clean checkout of the release commit rebuilds every stage to
-GDS and the hand-off views and gives **SIGNOFF PASS** (29 checks passed, with the outline goal
-`die_area_um2`), and every own check and the check of the hand-off views pass on the same layout
-(`runs/release_1_0.rst`). The figures below equal those of the recorded whole sign-off
-(`runs/reset_phase_closure.rst`, `runs/signoff.csv`). Nothing is open: `signoff/pending` is empty, and the
-known weaknesses are listed below.
+**Releases 1.0 and 1.1 are signed off.** Release 1.0 is commit e205ebe, tagged `v1.0`. Release 1.1 adds a
+replay threshold in `CTRL` bits 3:2 as an engineering change on the routed 1.0 layout: its RTL, testbench and
+model changes are patches in `eco/eco1`, its layout is the script `flow/eco1.tcl` on the frozen 1.0 database,
+and its commit carries the tag `v1.1`. `doc/release.rst` gives what each release contains and what rests on
+estimates. `make signoff` from a clean checkout rebuilds release 1.0 to GDS and its views and gives **SIGNOFF
+PASS**, then applies the change and gives **SIGNOFF PASS** for it with `--release`, and every own check and the
+check of the hand-off views pass on both layouts (`runs/release_1_1.rst`). Nothing is open: `signoff/pending`
+is empty, and the known weaknesses are listed below.
 
 The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
 unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
@@ -25,29 +26,33 @@ unit, so that the AXI clock divider has a known phase after a reset asserted fro
 
 ## Targets and results
 
-Figures come from the recorded whole sign-off and the own checks on the final layout of the rebuild after the
-reset change (`runs/reset_phase_closure.rst`, `runs/signoff.csv`), unless the last column names another run.
-Timing and power figures through the macros rest on their typical-only views and are estimates.
+Release 1.0 figures come from the recorded whole sign-off and the own checks on the final layout of the rebuild
+after the reset change, at commit e205ebe (`runs/reset_phase_closure.rst`, `runs/signoff.csv` rows `frp`).
+Release 1.1 figures come from the recorded sign-off of the change and the own checks on its layout, at the
+commit tagged `v1.1` (`runs/eco1_replay_threshold.rst`, `runs/signoff.csv` rows `frp_eco1`). Where only one
+figure is given, both releases measured it. Timing and power figures through the macros rest on their
+typical-only views and are estimates.
 
-| Target (specification) | Limit | Measured | Check |
-| --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps (func), +5.3 ns (shift) | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.6 ps at FF (both modes), +28.0 ps at SS | sign-off `slack` |
-| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 36.2 ps (SS), 34.8 ps (FF); axi_clk 6.8 ps, 5.7 ps | `make clock-report` |
-| Insertion delay | 350 ps core, 420 ps AXI | 250.1 ps, 222.1 ps | `make clock-report` |
-| SLVT share of cells | 35% | 7.8% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.87% | `make hold-area` |
-| Static IR drop per rail | 2% | VDD 1.16%, VSS 1.59% | sign-off `ir` |
-| Outline | 54,800 um2 (locked at RTL freeze) | 54,798 um2 (234.09 um box) | sign-off `goals` |
-| Starting utilization | 52% | 51.8% at the floorplan, 54.9% final over the L | `make check-floorplan`, `make utilization` |
-| Lookup rate, retire rate | 100 per 100 cycles | 100, 100 | bench `+test=workload` |
-| Lookup latency | at most 4 cycles | 4 | bench `+test=workload` |
-| Region entry to searchable slot 0 | at most 7 cycles | 6 | bench `+test=workload` |
-| Cells | about 50,000 | 49,589 after synthesis, 60,078 placed | sign-off `size`, `placement` |
-| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown, from time zero and from resets high first | `make scan-shift`, `make four-state` |
-| Hand-off views | read standalone by an integrator's timer | every port constrained in both modes, worst slack within 0.9 ps of sign-off's | `make check-views` (`runs/handoff_views.rst`) |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Check |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps (func), +5.3 ns (shift) | +149.6 ps, +5.3 ns | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.6 ps at FF (both modes), +28.0 ps at SS | +8.8 ps at FF, +28.2 ps at SS | sign-off `slack` |
+| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 36.2 ps (SS), 34.8 ps (FF); axi_clk 6.8 ps, 5.7 ps | same | `make clock-report` |
+| Insertion delay | 350 ps core, 420 ps AXI | 250.1 ps, 222.1 ps | same | `make clock-report` |
+| SLVT share of cells | 35% | 7.8% | 7.8% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | `make hold-area` |
+| Static IR drop per rail | 2% | VDD 1.16%, VSS 1.59% | same | sign-off `ir` |
+| Outline | 54,800 um2 (locked at RTL freeze) | 54,798 um2 (234.09 um box) | same | sign-off `goals` |
+| Starting utilization | 52% | 51.8% at the floorplan, 54.9% final over the L | 55.0% final | `make check-floorplan`, `make utilization` |
+| Lookup rate, retire rate | 100 per 100 cycles | 100, 100 | 100, 100 | bench `+test=workload` |
+| Lookup latency | at most 4 cycles | 4 | 4 | bench `+test=workload` |
+| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | bench `+test=workload` |
+| Cells | about 50,000 | 49,589 after synthesis, 60,078 placed | 49,059 after synthesis, 60,097 placed | sign-off `size`, `placement` |
+| Change to the frozen layout (goals of the change) | 0 moved; at most 28 added, 9 resized, 60 nets rerouted | | 0 moved, 19 added, 0 resized, 42 nets rerouted | sign-off `frozen`, `goals` |
+| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | same | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | same | sign-off `coverage`, `mutants` |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown, from time zero and from resets high first | same, 9,035 flops | `make scan-shift`, `make four-state` |
+| Hand-off views | read standalone by an integrator's timer | every port constrained in both modes, worst slack within 0.9 ps of sign-off's | every port constrained in both modes | `make check-views` (`runs/handoff_views.rst`) |
 
 The multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by
 the testbench.
@@ -68,6 +73,11 @@ the testbench.
 - The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
   and the macro grids' vias were checked only in those windows.
 - M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
+- Release 1.1: the mutants that sign-off draws miss the new logic. Eleven hand-made mutants of it were run
+  outside sign-off and ten were caught; the one left changes no output. The threshold is written around a tag
+  check only with the store port free, and no random traffic runs with a threshold other than 0.
+- Release 1.1: a footprint whose confidence is below the threshold is never replayed, so it stays in the store
+  until a snoop, an epoch change or another region's close replaces it (finding E6 in `doc/design_review.rst`).
 - Layout repair moves most logic to RVT (about 71% of cells), where the plan expected LVT first. No target is
   affected, and every flop and clock buffer is LVT or SLVT.
 
@@ -81,10 +91,13 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof
 of the placed netlist against the RTL, the proof of the clocking unit's rules (`make proof`), the early
-sign-off on the placed DEF and the floorplan check. `make signoff` rebuilds every stage to GDS and the hand-off
-views (`make views`) and runs the whole sign-off, the own checks (`make own-checks`; `make own-checks-help`
-lists them) and the check of the hand-off views (`make check-views`). `make picture` draws the layout picture
-above from the final layout.
+sign-off on the placed DEF and the floorplan check. For the engineering change it applies the patches to a copy
+and runs the change's lock, design, bench, coverage and mutants, and the patched model's tests. `make signoff`
+rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
+(`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make
+check-views`), and then does the same for the change on top of it. Any target runs on the change as
+`make eco-TARGET` (for example `make eco-views`). `make picture` draws the layout picture above from the final
+layout of release 1.0, and `make eco-cells-picture` rings the change's cells (`runs/images/eco1_cells.png`).
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each
@@ -98,10 +111,11 @@ generated file and is not committed.
 | `rtl/` | SystemVerilog, one module per file, top module `frp` |
 | `tb/` | Top-level testbench, SRAM models (`tb/macros`), scan and four-state benches |
 | `formal/` | Proof of the clocking unit's rules |
+| `eco/` | Engineering changes: patches of the RTL, testbench and model, and each change's design file |
 | `model/` | Reference model in Python |
 | `tests/` | Tests of the model and of the own checks, with their inputs in `tests/cases` |
 | `constraints/` | SDC for the functional and the shift mode |
-| `flow/` | Layout stages, from floorplan to final views |
+| `flow/` | Layout stages, from floorplan to final views, and the script of each engineering change |
 | `scripts/` | Own checks, floorplan check, check of the hand-off views, GDS merge and picture |
 | `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Plan, interface, integration notes and design review |
