@@ -632,6 +632,11 @@ proc report_new_paths {title} {
       -group_path_count 4 -format end]
     puts $report "$delay $corner:\n$text"
   }
+  foreach {delay corner} {max slow min fast} {
+    with_output_to_variable text [list report_checks -path_delay $delay -corner $corner -through $new_cells \
+      -fields {fanout cap slew} -digits 1]
+    puts $report "worst $delay path at $corner:\n$text"
+  }
 }
 report_new_paths "paths through the new cells at global route"
 
