@@ -338,14 +338,13 @@ tag and epoch match, and its confidence is at least the replay threshold (``CTRL
 becomes an entry with the full PC (region and offset), the full target (decoded from its form) and the type.
 
 The threshold that counts is the one in force in the core cycle in which the tag word is checked. With the store
-port free, that is the cycle that ends at edge E+5 for a region-entry lookup accepted at edge E. A ``CTRL`` write at
-AXI edge A is in force from the core cycle that begins at A, so a check in that cycle uses the new value and a
-check in the cycle that ends at A the old one. A valid footprint
-has a confidence of 1 to 3, so thresholds 0 and 1 replay every valid footprint. A read that fails only the
-threshold inserts nothing and is not counted, and its region stays on the recent-replay list like that of any
-granted read. Because only a replay can lower a confidence and a close keeps it, a footprint below the threshold
-stays in the store unreplayed until a snoop clear, an epoch change or another region's close at its index
-replaces it, or the threshold is lowered.
+port free, that is the cycle that ends at edge E+5 for a region-entry lookup accepted at edge E. A ``CTRL`` write
+at AXI edge A is in force from the core cycle that begins at A, so a check in that cycle uses the new value and a
+check in the cycle that ends at A the old one. A valid footprint has a confidence of 1 to 3, so thresholds 0 and 1
+replay every valid footprint. A read that fails only the threshold inserts nothing and is not counted, and its
+region stays on the recent-replay list like that of any granted read. Because only a replay can lower a confidence
+and a close keeps it, a footprint below the threshold stays in the store unreplayed until a snoop clear, an epoch
+change or another region's close at its index replaces it, or the threshold is lowered.
 
 The recent-replay list holds the last four regions whose replay read was granted. A region leaves it when it is
 pushed out, when a snoop clear of the region is granted, when a close writes a footprint of the region, and at an

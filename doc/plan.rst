@@ -737,3 +737,11 @@ The change's goals follow from the size of the patch.
      - 60
      - The 13 new nets, the 9 reused nets, the 3 nets whose loads move, the 2 chain links, 2 scan enables and 1
        clock leaf (30), doubled for repair buffers and for neighbours that the router moves.
+
+The change is verified on the patched copy. Its bench keeps the twelve runs that sign-off allows: the release's
+runs with the threshold at 0, except ``+test=random +seed=2``, whose place ``+test=threshold`` takes. That run
+covers every threshold against confidences 1 to 3, ``FP_REPLAYS`` and ``REPLAY_HITS``, the recent-replay list
+after a read that fails the threshold, threshold writes from E+1 to E+5 around the tag check, the byte strobe
+and read-back, and the reset value after an AXI reset and a joint reset. The left-out random run is the own
+check ``bench-runs`` of the change. Sign-off's ``equiv`` compares the layout netlist with the patched RTL's own
+synthesis, and ``rtl`` with the patched RTL. The scan-shift and four-state checks run on the change's netlist.

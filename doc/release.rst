@@ -106,11 +106,17 @@ What was not checked, or rests on estimates
 
 Everything listed for release 1.0 holds for release 1.1. Besides that:
 
-- The mutants drawn by sign-off miss the new logic. Eleven mutants of it were run by hand on a copy of the
-  patched RTL, outside sign-off, and ten were caught. The one left, the pair counter loaded on the full pass
-  condition instead of the tag check, changes no output.
+- Sign-off's own mutant draw misses the compare and the threshold registers. Review draws with ``--seed 3``
+  and ``--seed 5`` reached them, and the bench caught both. Eleven mutants of the new logic were also run by
+  hand on a copy of the patched RTL, outside sign-off, and ten were caught; the one left, the pair counter
+  loaded on the full pass condition instead of the tag check, changes no output.
+- Review draws ``--seed 2`` to ``--seed 5`` leave eight survivors in logic unchanged since release 1.0: four
+  change no output, three are out of reach of a short run, and one, an epoch change in the merge cycle of a
+  close, is open (run record *Replay threshold: engineering change on the routed 1.0 layout*, *Mutants*).
+- The random runs do not require replays to happen, so the replay path rests on the directed runs.
 - ``+test=threshold`` writes the threshold around a tag check only with the store port free.
-- No random traffic runs with a threshold other than 0.
+- No random traffic runs with a threshold other than 0, and every region of the random runs has the same
+  address bits 47:38.
 
 Release 1.0
 -----------

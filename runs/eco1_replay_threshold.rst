@@ -69,6 +69,51 @@ runs check every prediction that they see but do not require that replays happen
 the directed runs (``+test=basic`` caught the frozen pair counter). The fault now stops the event counters,
 which the random run reads, and ``bench runs: FAIL`` follows.
 
+Mutants
+-------
+
+Sign-off's own draw caught 30 of 30 and 20 of 20 mutants. It put two in the replay unit's changed register
+block (``pair[0]`` and ``ev_fp_replay`` stuck at 0) but none in the compare or the threshold registers. Review
+draws with ``--seed 2`` to ``--seed 5`` (``signoff run --only mutants``) were run to reach the new logic: seed 3
+drew ``!cancel`` stuck at 1 in ``tag_pass`` and seed 5 drew ``confident`` stuck at 1, and ``+test=reset_axi`` and
+``+test=threshold`` caught them. The same draws also found 29 survivors, nearly all in logic unchanged since
+release 1.0, and three of the four fell below the 85% bar of the ``all`` group. The 1.1 bench therefore gained
+directed checks in the ``contention``, ``review``, ``epoch`` and ``axi`` runs: the close filter's offset compares,
+snoop clears of queued and allocating closes, decrements behind a waiting close, the BTB victim pointer of each
+bank, way and buffer order, buffer entries with other upper address bits, far delta targets and the snoop
+table's last entry. Each draw with the final bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - First 1.1 bench, all and control
+     - Final 1.1 bench, all and control
+   * - default
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - ``--seed 2``
+     - 25 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - ``--seed 3``
+     - 25 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - ``--seed 4``
+     - 25 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - ``--seed 5``
+     - 23 of 30, 16 of 20
+     - 29 of 30, 19 of 20
+
+Of the 29 survivors, 21 are caught now. Four change no output: the retire queue's write enable stuck at 1
+rewrites the newest row with its own data, the close filter's pointer starts at another of four symmetric
+entries, the filter's result match only changes store-port traffic, and the init sweep's row counter inverted
+visits the same rows in another order. Three are out of reach of a short run: bit 22 of a counter, an inverted
+macro write clock that zero-delay simulation cannot see, and a filter entry without reset whose false skip needs
+its power-up value. One is open: ``write_now`` ignoring an epoch change in the merge cycle of a close changes
+only ``FP_WRITES`` and ``CONF_INVALS``, and the specification gives no close latency that would let the bench
+aim a write at that cycle.
+
 Worst paths through the new logic
 ---------------------------------
 

@@ -73,9 +73,14 @@ the testbench.
 - The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
   and the macro grids' vias were checked only in those windows.
 - M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
-- Release 1.1: the mutants that sign-off draws miss the new logic. Eleven hand-made mutants of it were run
-  outside sign-off and ten were caught; the one left changes no output. The threshold is written around a tag
-  check only with the store port free, and no random traffic runs with a threshold other than 0.
+- Release 1.1: sign-off's own mutant draw misses the compare and the threshold registers; review draws
+  (`--seed 3`, `--seed 5`) reached them and were caught. Review draws `--seed 2` to `--seed 5` also found
+  survivors in logic unchanged since 1.0, which the 1.1 bench now catches but for eight: four that change no
+  output, three out of reach of a short run, and one open (an epoch change in the merge cycle of a close,
+  which the specification gives no latency to aim at). The 1.0 bench, which is frozen, has those survivors.
+- Release 1.1: the random runs check every prediction they see but do not require replays to happen (a design
+  that never replays passes them), so the replay path rests on the directed runs. The threshold is written
+  around a tag check only with the store port free, and no random traffic runs with a threshold other than 0.
 - Release 1.1: a footprint whose confidence is below the threshold is never replayed, so it stays in the store
   until a snoop, an epoch change or another region's close replaces it (finding E6 in `doc/design_review.rst`).
 - Layout repair moves most logic to RVT (about 71% of cells), where the plan expected LVT first. No target is
