@@ -18,6 +18,12 @@ ifneq ($(ECO_NAME),)
 ECO_CHECKS = bench-runs
 endif
 
+# The change's sign-off compares its layout with the patched RTL synthesized on its own, which its layout
+# stage does not need, so sign-off asks for that netlist itself.
+ifneq ($(ECO_NAME),)
+signoff-level: $(NETLIST)
+endif
+
 bench-runs:
 	@python3 scripts/bench_runs.py --design $(DESIGN_JSON) --run "+test=random +seed=2" --kit $(CELL_MODELS) \
 	  --macros $(MACRO_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/bench_runs
