@@ -9,12 +9,12 @@ change and signs off release 1.1.
 Release 1.1
 -----------
 
-Release 1.1 adds the replay threshold in ``CTRL`` bits 3:2 (*Interface and behaviour*, *Changes in release
-1.1*). The release commit carries the annotated tag ``v1.1``. Its RTL, testbench and model changes are the
-patches in ``eco/eco1``, and its layout is the script ``flow/eco1.tcl`` on the final database of release 1.0
+Release 1.1 adds the replay threshold in ``CTRL`` bits 3:2 (*Interface and behaviour*, *Changes in release 1.1*).
+The release commit is 05b3555, which carries the annotated tag ``v1.1``. Its RTL, testbench and model changes are
+the patches in ``eco/eco1``, and its layout is the script ``flow/eco1.tcl`` on the final database of release 1.0
 (plan, *Engineering changes*). Every figure below comes from the sign-off of the change recorded in the release
-commit (run record *Replay threshold: engineering change on the routed 1.0 layout*) and was repeated by
-``make signoff`` in a clean checkout of that commit (run record *Release 1.1 from a clean checkout*).
+commit (run record *Replay threshold: engineering change on the routed 1.0 layout*) and was repeated by ``make
+signoff`` in a clean checkout of that commit (run record *Release 1.1 from a clean checkout*).
 
 Sign-off
 ~~~~~~~~

@@ -33,3 +33,4 @@ signoff_reset_record,sign-off (pass),149.4,,8.6,22,0,7480,60078,reset_phase_clos
 signoff_clean_checkout_reset,sign-off from a clean checkout (pass; views check failed in the clone),149.4,,8.6,22,0,7480,60078,clean_checkout_signoff.rst
 signoff_release_1_0_clean_checkout,sign-off from a clean checkout (pass),149.4,,8.6,22,0,7480,60078,release_1_0.rst
 eco1_replay_threshold,engineering change on the 1.0 layout (sign-off pass),149.6,,8.8,,0,7482,60097,eco1_replay_threshold.rst
+signoff_release_1_1_clean_checkout,sign-off of 1.0 and the change from a clean checkout (pass),149.6,,8.8,,0,7482,60097,release_1_1.rst

@@ -12,11 +12,12 @@ instruction TLB and L1-I tags.
 **Releases 1.0 and 1.1 are signed off.** Release 1.0 is commit e205ebe, tagged `v1.0`. Release 1.1 adds a
 replay threshold in `CTRL` bits 3:2 as an engineering change on the routed 1.0 layout: its RTL, testbench and
 model changes are patches in `eco/eco1`, its layout is the script `flow/eco1.tcl` on the frozen 1.0 database,
-and its commit carries the tag `v1.1`. `doc/release.rst` gives what each release contains and what rests on
+and its commit is 05b3555, tagged `v1.1`. `doc/release.rst` gives what each release contains and what rests on
 estimates. `make signoff` from a clean checkout rebuilds release 1.0 to GDS and its views and gives **SIGNOFF
 PASS**, then applies the change and gives **SIGNOFF PASS** for it with `--release`, and every own check and the
-check of the hand-off views pass on both layouts (`runs/release_1_1.rst`). Nothing is open: `signoff/pending`
-is empty, and the known weaknesses are listed below.
+check of the hand-off views pass on both layouts (`runs/release_1_1.rst`). No sign-off item is open:
+`signoff/pending` is empty. The known weaknesses, among them one open survivor of a review draw of mutants,
+are listed below.
 
 The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
 unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
@@ -28,8 +29,9 @@ unit, so that the AXI clock divider has a known phase after a reset asserted fro
 
 Release 1.0 figures come from the recorded whole sign-off and the own checks on the final layout of the rebuild
 after the reset change, at commit e205ebe (`runs/reset_phase_closure.rst`, `runs/signoff.csv` rows `frp`).
-Release 1.1 figures come from the recorded sign-off of the change and the own checks on its layout, at the
-commit tagged `v1.1` (`runs/eco1_replay_threshold.rst`, `runs/signoff.csv` rows `frp_eco1`). Where only one
+Release 1.1 figures come from the recorded sign-off of the change and the own checks on its layout, which the
+clean checkout of commit 05b3555, tagged `v1.1`, repeated (`runs/eco1_replay_threshold.rst`,
+`runs/release_1_1.rst`, `runs/signoff.csv` rows `frp_eco1`). Where only one
 figure is given, both releases measured it. Timing and power figures through the macros rest on their
 typical-only views and are estimates.
 
