@@ -1,5 +1,9 @@
 include flow/config.mk
 include tools/tools.mk
+# A speed grade's own flow settings, named by grade/grade.mk, override those of the flow.
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -13,7 +17,8 @@ HASH     = $(B)/hash
 DESIGN_JSON ?= design.json
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(DESIGN_JSON) 2>/dev/null || ls rtl/*.sv)
-FUNC_SDC   = constraints/func.sdc
+SDC_DIR   ?= constraints
+FUNC_SDC   = $(SDC_DIR)/func.sdc
 SYNTH_DIR  = $(B)/synth
 NETLIST    = $(SYNTH_DIR)/$(DESIGN).v
 PLACED     = $(B)/7_place
@@ -33,7 +38,7 @@ $(HASH)/%.sha: FORCE
 
 FORCE:
 
-CONFIG = $(call stamp,Makefile flow/config.mk tools/tools.mk)
+CONFIG = $(call stamp,Makefile flow/config.mk tools/tools.mk $(GRADE_CONFIG))
 SETUP  = $(CONFIG) $(call stamp,flow/setup.tcl $(FUNC_SDC))
 
 # synthesis
@@ -81,6 +86,7 @@ $(B)/10_eco.odb: $(B)/9_route.odb $(SETUP) $(call stamp,flow/eco.tcl flow/report
 endif
 
 include eco/eco.mk
+include grade/grade.mk
 
 $(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/final.tcl)
@@ -117,9 +123,9 @@ $(VIEWS)/$(DESIGN).%: $(FINAL).odb
 
 # The hand-off SDC of a mode is the mode's constraints as read on the final layout, written back with every
 # object named and every budget a number, so that it needs none of the sign-off installation.
-$(VIEWS)/%.sdc: $(FINAL).odb $(call stamp,constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl)
+$(VIEWS)/%.sdc: $(FINAL).odb $(call stamp,$(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc flow/handoff_sdc.tcl)
 	mkdir -p $(@D) $(LOGS)
-	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ MODE_SDC=constraints/$*.sdc; \
+	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ MODE_SDC=$(SDC_DIR)/$*.sdc; \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/views_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/views_$*_sdc.log; exit 1)
 
 views: $(VIEW_FILES) $(if $(wildcard scripts/clock_report.tcl),$(VIEWS)/macro_clock_arrivals.tsv)
@@ -156,7 +162,7 @@ check-views: views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
-# make signoff signs off release 1.0 and then the engineering change on top of it.
+# make signoff signs off release 1.0, then the engineering change on top of it, then the speed grade.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/full
 
@@ -164,6 +170,7 @@ signoff:
 	rm -f build/signoff/levels.failed
 	$(MAKE) --no-print-directory signoff-level || echo "release 1.0" >> build/signoff/levels.failed
 	$(MAKE) --no-print-directory eco-signoff-level || echo "$(ECO)" >> build/signoff/levels.failed
+	$(MAKE) --no-print-directory grade-signoff-level || echo "$(GRADE)" >> build/signoff/levels.failed
 	@if [ -e build/signoff/levels.failed ]; then echo "failed: $$(cat build/signoff/levels.failed)"; exit 1; fi
 
 # The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
@@ -219,6 +226,11 @@ ci:
 	$(MAKE) proof
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	signoff run signoff/$(DESIGN)_$(GRADE).toml --only lock,design --out build/signoff/$(GRADE)_ci
+	$(MAKE) grade-place
+	$(MAKE) grade-equivalence
+	$(MAKE) grade-early
+	$(MAKE) grade-check-floorplan
 
 include scripts/checks.mk
 
