@@ -42,8 +42,13 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $lim
   }
 
   # repair
+  # Slew and load are repaired with the scan enable free as well, the way they are counted above, because
+  # setup repair may have resized the enable's tree, which case analysis hides from it.
   global_route -start_incremental
   repair_design -case_ports -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
