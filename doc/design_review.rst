@@ -8,7 +8,8 @@ faults they could show. The first review looked at ordinary operation (O), at li
 read-through (R) took the signed-off design and its hand-off files as an integrator receives them, and its
 findings are the reason for the only RTL change after freeze (R1). The replay-threshold change of release 1.1 (E)
 was reviewed by an engineer who had no part in it and was given only the specification and the plan of the
-change. Each finding below changed the plan or the specification as stated, or says why it needed no change, and
+change. The plan of the 1 GHz grade (G) was reviewed the same way, with the grade's limits, after the first
+placed paths had been read and before closure. Each finding below changed the plan or the specification as stated, or says why it needed no change, and
 no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
@@ -292,4 +293,94 @@ the reference model by its own tests.
      - The change's sign-off runs both comparisons: ``equiv`` with the patched RTL's own synthesis and ``rtl``
        with the patched RTL.
      - Sign-off ``equiv`` and ``rtl``
+     - passed
+   * - G1
+     - Macro paths at 1.0 ns. The BTB, tag and retire-queue reads fit with 500 ps or more to spare, and the slot
+       read across the channel is the tightest. The plan took the capture setup off twice and gave 657 ps for
+       the slot read multiplexer where 682 ps remain, and the slot read's margin rests on the typical-only
+       macro view, which a 20% error at SS (about 50 ps) would exceed at placement.
+     - minor
+     - The plan gives 682 ps. The slot read is among the paths that sign-off marks as estimates. Routed, its
+       worst path has +126.1 ps on the router's parasitics (``make grade-paths-11_final``).
+     - Sign-off ``slack``
+     - passed
+   * - G2
+     - The requirements give the retire input delay in picoseconds, as the wire from the back end across the
+       core, which a faster clock does not shorten. The grade's limits scale it to 552 ps. With the 800 MHz
+       figure of 690 ps the block would keep 247 ps inside for ``retire_valid``, whose fan-out reaches the
+       retire queue's write register and the snoop table.
+     - serious
+     - No change to the design. The grade is built to its locked limits, which keep each budget's share of the
+       cycle. The integration notes state the grade's port budgets as requirements on the 1 GHz core, and that
+       the worst ``retire_valid`` path has +42.4 ps at 552 ps on the router's parasitics, so it would miss by
+       about 96 ps at 690 ps.
+     - Sign-off ``slack`` (port budgets of the grade)
+     - passed at the grade's limits; open for an integrator whose retire path keeps 690 ps
+   * - G3
+     - The ready outputs are ANDed with the registered core reset, whose net reaches about 9,000 flops, so
+       ``retire_ready`` with about 360 ps inside could be the tightest port path.
+     - minor
+     - No change. Routed, ``retire_ready`` has +160.3 ps and ``snoop_ready`` +164.7 ps, each one gate after the
+       reset register (router's parasitics, ``make grade-paths-11_final``).
+     - Sign-off ``slack``
+     - passed
+   * - G4
+     - ``scan_en`` has no register and reaches every scan flop and the clock gate's test enable. Timed at
+       0.5 ns in ``func`` its tree could not reach the far corner. ``scan_out`` leaves from wherever the
+       stitching ends a chain.
+     - minor
+     - No change. The grade's functional constraints hold ``scan_en`` at 0 by case analysis, as 1.0's do.
+       Routed, the worst ``scan_out`` path has +67.9 ps in ``func`` on the router's parasitics.
+     - Sign-off ``slack``, ``sdc`` and ``constrained``
+     - passed
+   * - G5
+     - An SLVT register ahead of a macro input needs about 39 ps of hold delay at FF, not the 32 ps of an LVT
+       one, and the slot write data registers are both the end of the worst setup path and the drivers of the
+       slot macros.
+     - minor
+     - No change. Hold repair sizes the delay behind each register. The first route used 2.24% of cell area
+       for hold cells, against under 10% allowed.
+     - Sign-off ``slack`` (hold at FF), ``make hold-area``
+     - passed
+   * - G6
+     - The plan quoted setup only at placement with ideal clocks (+47.5 ps). Clock derate and 41 ps of skew
+       could take that to about -8.5 ps.
+     - minor
+     - The plan and the run records give routed setup with propagated clocks and extracted parasitics. The AXI
+       insertion delay is 236.5 ps at SS, against 420 ps.
+     - Sign-off ``slack``, ``make clock-report``
+     - passed
+   * - G7
+     - Scaled by 1.25 the 800 MHz drops give 1.45% on VDD and 1.99% on VSS. The first route's 1.17% and 1.90% do
+       not show that scaling, which suggested cell activity recorded at 800 MHz.
+     - serious
+     - No change. The workload ran at 1.0 ns (15,551 ns against 19,439 ns, 113.5 mW against 91.2 mW), so the
+       activity is the grade's. The drop passes with 0.10 points to spare, worst at a retire-queue macro's
+       clock buffer in the channel between the two queue macros, below the lowest VSS bump row. That margin is
+       listed as open with its cause.
+     - Sign-off ``ir`` and ``power``
+     - passed, thin margin open
+   * - G8
+     - *Interface and behaviour* gave only the 800 MHz clock figures, and a bench run at 1.25 ns would record the
+       workload's activity at 800 MHz.
+     - minor
+     - *Interface and behaviour* gives the grade's nanosecond figures. Sign-off runs the bench at the period of
+       the grade's design description, 1.0 ns, and takes the activity from that run.
+     - Sign-off ``bench``, ``gatesim`` and ``power``
+     - passed
+   * - G9
+     - The AXI divider and its reset at 500 MHz: the AXI ready and valid outputs are ANDed with the registered
+       AXI reset, and as one-core-cycle paths they would read -88 ps.
+     - minor
+     - No change. The multicycle path is to the AXI clock, so it covers the AXI output ports, which the proof's
+       rule makes safe. Routed, the worst of them has +598.2 ps on the router's parasitics.
+     - ``make proof``, sign-off ``slack``, ``+test=reset_axi``, ``+test=reset_joint``
+     - passed
+   * - G10
+     - Scan shift hold: the plan carried 1.0's +9.0 ps at FF, but the grade has its own tree and 97 SLVT flops,
+       and a link into an AXI flop sees a later capture clock.
+     - minor
+     - No change. The grade's sign-off gives its own shift hold: +8.6 ps at FF, against +9.0 ps in release
+       1.1. The AXI flops join the chains by placement like every other flop.
+     - Sign-off ``slack`` (shift, FF), ``make scan-shift``
      - passed

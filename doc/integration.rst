@@ -365,3 +365,126 @@ Known weaknesses
   those windows (run record *First whole sign-off*).
 - Layout repair moves most logic to RVT: 70.9% of the 60,078 cells of the hand-off netlist, against 21.3% LVT
   and 7.8% SLVT. Every flop and clock buffer is LVT or SLVT.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second layout of the block of release 1.1, built from synthesis on and signed off at a 1.0
+ns core clock (run record *1 GHz grade: closure and sign-off*). Its function, its outline and notch, the
+positions of all 399 signal pins, the macro positions, the bump grid it assumes and its power grid are those of
+release 1.0, and its abstract has the same pin shapes. ``make grade-views`` writes its views into
+``build/1g/flow/views/`` with the same names as release 1.0's, and ``make grade-check-views`` read them as
+described above: every port is constrained in both modes, and the worst slack at the views is +39.9 ps setup at
+SS and +9.9 ps hold at FF in ``func``, against +40.1 ps and +9.4 ps in sign-off. The differences below are all
+that an integrator of the grade has to take into account.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1 GHz and the AXI clock at 500 MHz. The cycle behaviour, the AXI phase rule and the resets are
+those of *Interface and behaviour*. The tree is built anew, so the insertion delays differ:
+
+.. list-table:: Insertion delay of the 1 GHz grade (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Mean
+   * - ``core_clk``
+     - SS
+     - 221.1
+     - 262.2
+     - 229.5
+   * - ``core_clk``
+     - FF
+     - 137.7
+     - 170.8
+     - 144.6
+   * - ``axi_clk``
+     - SS
+     - 225.9
+     - 236.5
+     - 232.4
+   * - ``axi_clk``
+     - FF
+     - 145.9
+     - 152.9
+     - 149.7
+
+The 22 macro clock pins are reached between 232.4 and 262.2 ps at SS and between 144.8 and 170.8 ps at FF,
+per pin in the grade's ``macro_clock_arrivals.tsv``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each external delay keeps its share of the cycle, so the grade's budgets are 0.8 times those of the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``fetch_*``
+     - 0.400
+     - 0.352
+   * - ``retire_*``
+     - 0.552
+     - 0.552
+   * - ``snoop_*``
+     - 0.500
+     - 0.500
+   * - ``s_axi_*`` (against ``axi_clk``)
+     - 1.000
+     - 1.000
+   * - ``axi_phase``, ``rst_*``, ``scan_*``
+     - 0.500
+     - 0.500
+   * - All ports, shift mode
+     - 4.0
+     - 4.0
+
+These are requirements on the 1 GHz core, not properties of the block. The retire stream in particular crosses
+the core, and a wire does not shorten with the clock: the core must deliver ``retire_*`` within 552 ps of the
+block's clock, against 690 ps at 800 MHz. The worst ``retire_valid`` path of the grade has +42.4 ps on the
+router's parasitics, so with 690 ps it would miss by about 96 ps (finding G2 in *Design review*).
+
+The budgets count from the same kind of reference registers as above, chosen anew for the grade's tree:
+
+.. list-table:: Reference registers of the grade's budgets
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Arrival at SS, FF (ps)
+   * - ``func``
+     - ``core_clk``
+     - ``u_replay_buffer.entry_pc[1159]$_DFFE_PP_/CLK``
+     - 229.5, 144.6
+   * - ``func``
+     - ``axi_clk``
+     - ``u_axi_regs.read_data[1]$_DFFE_PP_/CLK``
+     - 232.5, 149.7
+   * - ``shift``
+     - ``core_clk``
+     - ``u_replay_buffer.entry_pc[967]$_DFFE_PP_/CLK``
+     - 229.6, 144.7
+
+Power
+~~~~~
+
+The grade draws 113.5 mW over the workload at 1 GHz, against 91.2 mW at 800 MHz, for the same energy per
+workload. Its own drop is 1.17% on VDD and 1.90% on VSS with the specification's macro power scaled to 1 GHz, so
+the levels above it have 0.83 points left on VDD and only 0.10 points on VSS of the 2% per rail. The VSS drop is
+highest along the south edge, below the lowest VSS bump row.
+
+Weaknesses of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The VSS margin of 0.10 points leaves the chip's grid almost nothing on that rail.
+- Hold slack is +9.4 ps at FF in ``func`` and +8.6 ps in ``shift``.
+- The grade uses more LVT and SLVT than release 1.1: 27.5% LVT, 62.1% RVT and 10.4% SLVT of 61,244 cells.
+- The weaknesses listed above for release 1.0 apply to the grade as well.

@@ -10,6 +10,10 @@ reference model.
 All times are in cycles of ``core_clk`` (the ``clk`` port, 1.25 ns) unless an AXI cycle is named. An edge is a
 rising edge of ``clk``. A transfer on a valid/ready port completes at an edge where both are high.
 
+The 1 GHz grade of the block behaves exactly as this chapter states, cycle by cycle. Only its nanosecond figures
+differ: ``clk`` is 1.0 ns (1 GHz), the AXI clock runs at 500 MHz with a high time of 0.5 ns, and every AXI cycle
+lasts 2.0 ns.
+
 Clocks and resets
 -----------------
 

@@ -745,3 +745,297 @@ after a read that fails the threshold, threshold writes from E+1 to E+5 around t
 and read-back, and the reset value after an AXI reset and a joint reset. The left-out random run is the own
 check ``bench-runs`` of the change. Sign-off's ``equiv`` compares the layout netlist with the patched RTL's own
 synthesis, and ``rtl`` with the patched RTL. The scan-shift and four-state checks run on the change's netlist.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second implementation of the block for the faster core bin. It has the function of release
+1.1, replay threshold included, the same 20 macros, ``REPLAY_ENTRIES`` of 32 and the same L-shaped outline. It
+is built from synthesis to the hand-off views in a build folder of its own, ``build/1g``, and the layouts of
+releases 1.0 and 1.1 are not touched. Its RTL is a copy of the sources with the patches of release 1.1 applied
+(``build/1g/src``), its constraints are ``constraints/1g``, its flow settings ``grade/1g/config.mk``, which
+override the flow's, and its sign-off configuration is ``signoff/frp_1g.toml``. ``make grade-TARGET`` runs any
+target on the grade, and ``make signoff`` signs off releases 1.0 and 1.1 and then the grade.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock period is 1.0 ns and the AXI clock, which passes every second core edge, has 2.0 ns. The
+specification's port budgets are stated as shares of the cycle, so each external delay keeps its share: the 800
+MHz figures are multiplied by 1.0/1.25 = 0.8. The macro power estimates for the drop analysis are energy per
+cycle at the specification's activity, so they scale with the clock by 1.25. Everything else is absolute and
+stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - 800 MHz
+     - 1 GHz grade
+     - Derivation
+   * - ``core_clk``, ``axi_clk`` period in ``func``
+     - 1.25, 2.5 ns
+     - 1.0, 2.0 ns
+     - the grade
+   * - Scan shift period
+     - 10 ns
+     - 10 ns
+     - unchanged
+   * - Fetch input, output external delay
+     - 0.5, 0.44 ns
+     - 0.4, 0.352 ns
+     - 40% and 35.2% of the cycle
+   * - Retire input and output, snoop input and output
+     - 0.69, 0.625 ns
+     - 0.552, 0.5 ns
+     - 55.2% and 50%
+   * - AXI inputs and outputs
+     - 1.25 ns
+     - 1.0 ns
+     - 50% of the AXI cycle
+   * - ``axi_phase``, ``rst_*``, ``scan_*`` in ``func``
+     - 0.625 ns
+     - 0.5 ns
+     - 50%
+   * - Macro power, 256x64 and 64x256; 256x34 and 64x64
+     - 1.5, 0.6 mW
+     - 1.875, 0.75 mW
+     - times 1.25
+   * - Uncertainty; on-chip variation
+     - 38 ps setup, 8 ps hold; 5%
+     - the same
+     - absolute
+   * - Skew; insertion delay of ``core_clk``, ``axi_clk``
+     - 80 ps; 350, 420 ps
+     - the same
+     - absolute
+   * - SLVT share; hold buffers; IR drop per rail
+     - 35% of cells; under 10% of cell area; 2%
+     - the same
+     - absolute
+   * - Signal layers; scan chains; die area
+     - M1 to M7; 16; at most 54,800 um2
+     - the same
+     - the outline of release 1.0
+   * - Lookup and retire rate; lookup and replay latency
+     - 100 and 100 per 100 cycles; 4 and 7 cycles
+     - the same
+     - cycle figures
+
+The cycle behaviour at every port and register is that of *Interface and behaviour*, so the grade passes the
+bench of release 1.1 unchanged, every run on the RTL and on the netlist. Only the nanosecond figures change.
+
+Timing budget at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of one core cycle follows the derivation of section *Timing budget* at the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz, ps
+     - 1 GHz, ps
+   * - Clock period
+     - 1,250
+     - 1,000
+   * - Setup uncertainty
+     - -38
+     - -38
+   * - Scan flop setup at SS
+     - -25
+     - -25
+   * - Clock derate (5% on each side of about 150 ps of unshared clock path)
+     - -15
+     - -15
+   * - Data delay available, derated
+     - 1,172
+     - 922
+   * - Data delay available, before the 5% data derate
+     - 1,115
+     - 878
+
+A macro read costs 240 ps of derated clock to output, which leaves 682 ps of the derated cycle for the read
+multiplexer and its wires, against 932 ps at 800 MHz. The capture setup is already taken out of the 922 ps. A path into a macro must arrive 55 ps
+before the macro's clock, as before. Both figures rest on the typical-only macro views.
+
+Port budgets count from the mean register arrival, so the clock tree's insertion delay is taken out of them.
+Inside the block an input then has the period less its external delay, the uncertainty and the capture setup,
+and an output the period less its external delay, the uncertainty and about 50 ps of clock to output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - External delay, ps
+     - Input inside, ps
+     - Output inside, ps
+   * - ``fetch_*``
+     - 400 in, 352 out
+     - 537
+     - about 560
+   * - ``retire_*``
+     - 552
+     - 385
+     - about 360
+   * - ``snoop_*``
+     - 500
+     - 437
+     - about 410
+   * - ``s_axi_*``, of the 2,000 ps AXI cycle
+     - 1,000
+     - 937
+     - about 910
+   * - ``rst_*``, ``scan_*``, ``axi_phase``
+     - 500
+     - 437
+     - about 410
+
+The tightest is the retire input, 385 ps, against 537 ps at 800 MHz. The valid inputs of the fetch and retire
+ports do not stop at their first register: ``fetch_req_valid`` also reaches the replay buffer's held flags, and
+``retire_valid`` the snoop table's markers, through up to nine gates. These are the port paths to watch.
+
+First placed paths
+~~~~~~~~~~~~~~~~~~
+
+The 1.1 RTL was synthesized and placed at 1.0 ns with the grade's constraints, with the scan flops, the clock
+gate, on-chip variation and uncertainty in (run record *1 GHz grade: first placed paths*). ``make
+grade-first-paths`` places the scan database exactly as the placement stage does and reports the worst path to
+every failing endpoint before timing repair; ``scripts/sort_paths.py`` sorts them by cause. Placement handed
+repair 382 failing endpoints, all on ``core_clk``, with a worst slack of -162.6 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - Cause
+     - Endpoints
+     - Worst, ps
+     - Where
+   * - Port budget
+     - 0
+     -
+     - No port path failed.
+   * - Macro access
+     - 36
+     - -162.6
+     - Slot macro reads into the read registers, 150 to 160 um across the slot channel, on the unrepaired
+       weak buffers of the placer.
+   * - Wire and detour
+     - 108
+     - -150.8
+     - The slot-select fan-out into the same read multiplexer, 70 to 135 um.
+   * - Logic depth
+     - 18
+     - -152.8
+     - The slot-write merge (held slots into the slot write data, 15 to 16 gates) and the replay insert
+       (pair counter into the insert target, 17 to 18 gates).
+   * - Vt
+     - 220
+     - -112.0
+     - The same two cones at 10 gates and more, short by less than 15% of their gate delay.
+
+Placement's own timing repair (sizing, Vt and buffering) closed all of them: the placed database has +47.5 ps
+at SS with ideal clocks. Its worst paths are the slot-write merge (read slots into the slot write data, 18
+gates), the replay insert and the replay-buffer search, the three stages that the plan named at 800 MHz.
+
+Vt plan
+~~~~~~~
+
+The kit offers three threshold flavours of every cell. SLVT is the fastest and leaks most, RVT the slowest and
+leaks least, and LVT lies between them. The grade places them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Cells
+     - Flavour
+     - Reason
+   * - Scan flops
+     - LVT
+     - The clock to output of an LVT flop is the hold margin of every short path, including the macro inputs.
+       RVT scan flops are never used. Timing repair may give a flop SLVT where its own path fails, which it did on
+       97 of 9,035 in the first route, most of them in the footprint store and the replay buffer.
+   * - Clock tree buffers and the AXI clock gate
+     - LVT
+     - Insertion delay is 262 ps at SS against 350 ps, so the tree needs no SLVT. SLVT trunk buffers stay the
+       reserve.
+   * - Logic on the three stages that set the clock
+     - SLVT
+     - Synthesis maps to LVT and SLVT only, and gives SLVT to gates on paths whose estimate misses the clock:
+       5,227 cells at 1.0 ns against 3,276 at 1.25 ns. Timing repair adds SLVT only on paths that still fail,
+       which at placement are the slot-write merge, the replay insert and the replay-buffer search.
+   * - Logic with slack
+     - RVT
+     - Timing repair moves gates of paths that meet with room to RVT for leakage. At 1 GHz fewer paths have that
+       room, so the RVT share falls from 1.0's and the SLVT share rises.
+   * - Hold delay cells
+     - any
+     - Chosen by hold repair for delay per area.
+
+The SLVT share may reach 35% of cells. The plan expects 10 to 15%, about twice 1.0's 7.8%. The first route
+measured 10.4% (run record *1 GHz grade: closure and sign-off*).
+
+Every faster cell shortens the short paths too. The hold cost at FF is the added hold padding. In the first
+route the hold cells took 2.24% of cell area, against 1.87% in release 1.0, with the worst hold slack at FF
++9.9 ps. The limit is under 10%, so the plan keeps hold repair at FF after setup repair and a 10 ps hold margin
+in the flow, as at 800 MHz.
+
+Floorplan, macros, pins and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placed paths show no port path failing and no path that a different macro position would shorten
+beyond what repair achieved. The worst macro path, the slot read across the 14 um slot channel, met after
+repair, so the grade keeps the outline, the notch, the macro arrangement, the channels, the pin sides and the
+pin order of release 1.0. No RTL change is needed, and the two spare replay cycles stay unused, because the
+replay corner crossing met at placement without a transport register.
+
+The clock tree is built as in release 1.0. Its insertion delay is absolute and does not scale with the cycle, so
+262 ps at SS is 26% of the 1.0 ns cycle against 20% at 800 MHz. Skew of 41 ps at SS costs 4% of the cycle. Both
+lie within the specification's 80 ps and 350 ps. The port budgets count from the mean register arrival, so the
+insertion delay does not reduce them.
+
+AXI divider and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The AXI clock runs at 500 MHz, a 2.0 ns cycle. The divider and its clock gate are unchanged, and paths between
+the two clocks stay one-cycle paths of 1.0 ns. The registered AXI reset keeps its multicycle path of two core
+cycles, 2.0 ns. The rule behind it (the register loads only at AXI edges, or at core edges of a joint reset that
+no AXI edge follows) is a cycle property, which ``make proof`` proves and the testbench asserts at every core
+edge, and the period does not enter it.
+
+Scan shift
+~~~~~~~~~~
+
+Shift runs at 10 ns as before, with the same 16 chains stitched by placement. Shift paths run from a scan flop's
+output to its neighbour's scan input, so they have about 9 ns of setup slack and are a hold question only. They
+share the functional clock tree, whose skew does not change with the period, so shift hold is expected where
+release 1.1 had it (+9.0 ps at FF). The grade's sign-off measured +8.6 ps.
+
+IR drop
+~~~~~~~
+
+The drop analysis assumes the scaled macro power, 1.875 mW for each 256x64 and 64x256 macro and 0.75 mW for each
+smaller macro (33.0 mW for the 20 macros, an estimate), and the standard cells draw the workload's activity at
+1 GHz, which is 1.25 times the power per second of 800 MHz for the same activity per cycle. With the grid of
+release 1.0 the drop then scales from 1.16% on VDD and 1.59% on VSS to about 1.45% and 1.99%. The first route
+measured 1.17% on VDD and 1.90% on VSS, against the 2% limit, worst at the clock buffer of a retire-queue
+macro (run record *1 GHz grade: closure and sign-off*). The whole south band, below the lowest VSS bump row at
+37.5 um, reads 9 to 13 mV on VSS, so the margin of 0.10 points is a property of the bump grid more than of the
+queue. The grade keeps the grid of release 1.0. Doubling the core grid's M7 straps to a 10.8 um pitch was
+tried and raised the drop to 1.89% on VDD and 2.13% on VSS, so it was not taken. The levels above the block
+have 0.83 points left on VDD and 0.10 points on VSS, which the integration notes state.
+
+Closure
+~~~~~~~
+
+The flow of release 1.0 closed the grade without a change to its settings, and only one script changed. The
+first whole sign-off failed the slew limit at 67 scan enable pins, because setup repair had shrunk the enable's
+tree, which case analysis hides from it. The ECO stage on the routed database now repairs slew a second time with
+the scan enable free. Release 1.0 takes no ECO repair, so its layout is unchanged. The grade then gave **SIGNOFF
+PASS** with ``--release``, with +40.1 ps of setup at SS, +9.4 ps of hold at FF, and every own check and the check
+of the hand-off views passing (run record *1 GHz grade: closure and sign-off*). Its design review is G1 to G10 in
+*Design review*.

@@ -34,3 +34,11 @@ signoff_clean_checkout_reset,sign-off from a clean checkout (pass; views check f
 signoff_release_1_0_clean_checkout,sign-off from a clean checkout (pass),149.4,,8.6,22,0,7480,60078,release_1_0.rst
 eco1_replay_threshold,engineering change on the 1.0 layout (sign-off pass),149.6,,8.8,,0,7482,60097,eco1_replay_threshold.rst
 signoff_release_1_1_clean_checkout,sign-off of 1.0 and the change from a clean checkout (pass),149.6,,8.8,,0,7482,60097,release_1_1.rst
+grade_first_paths,placement at 1.0 ns before repair (failed: 382 endpoints),-162.6,,,,,,,grade_first_paths.rst
+grade_first_placement,placement at 1.0 ns,47.5,0.0,-8.0,,,7335,58309,grade_first_paths.rst
+grade_first_route,routing at 1.0 ns,42.4,0.0,9.9,3,0,7590,61223,grade_closure.rst
+grade_first_signoff,sign-off of the grade (failed: electrical),40.1,,8.6,3,0,7591,61236,grade_closure.rst
+grade_eco_scan_enable,sign-off electrical and slack after the ECO slew repair (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
+grade_grid_m7_double,routing with M7 straps doubled (rejected: IR drop 2.13% on VSS),64.8,0.0,9.2,4,0,7572,60560,grade_closure.rst
+grade_signoff_record,sign-off of the grade with --record (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
+grade_signoff_release,sign-off of the grade with --release (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst

@@ -16,6 +16,23 @@ frp,setup_slack_ns,0.149426
 frp,synth_cells,49589
 frp,timed_endpoints,42208
 frp,wire_length_um,633916
+frp_1g,bench_lookup_latency_cycles,4
+frp_1g,bench_lookup_rate_pct,100
+frp_1g,bench_replay_latency_cycles,6
+frp_1g,bench_retire_rate_pct,100
+frp_1g,cell_area_um2,7591.75
+frp_1g,core_area_um2,54798.1
+frp_1g,die_area_um2,54798.1
+frp_1g,excepted_endpoints,194
+frp_1g,exceptions,4
+frp_1g,hold_slack_ns,0.008593
+frp_1g,multicycles,3
+frp_1g,period_ns,1
+frp_1g,power_mw,113.525
+frp_1g,setup_slack_ns,0.040083
+frp_1g,synth_cells,50063
+frp_1g,timed_endpoints,42216
+frp_1g,wire_length_um,647843
 frp_eco1,bench_lookup_latency_cycles,4
 frp_eco1,bench_lookup_rate_pct,100
 frp_eco1,bench_replay_latency_cycles,6
