@@ -226,6 +226,7 @@ ci:
 	$(MAKE) proof
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) grade-src
 	signoff run signoff/$(DESIGN)_$(GRADE).toml --only lock,design --out build/signoff/$(GRADE)_ci
 	$(MAKE) grade-place
 	$(MAKE) grade-equivalence
