@@ -753,16 +753,17 @@ The 1 GHz grade is a second implementation of the block for the faster core bin.
 1.1, replay threshold included, the same 20 macros, ``REPLAY_ENTRIES`` of 32 and the same L-shaped outline. It
 is built from synthesis to the hand-off views in a build folder of its own, ``build/1g``, and the layouts of
 releases 1.0 and 1.1 are not touched. Its RTL is a copy of the sources with the patches of release 1.1 applied
-(``build/1g/src``), its constraints are ``constraints/1g``, its flow settings ``grade/1g/config.mk``, which
-override the flow's, and its sign-off configuration is ``signoff/frp_1g.toml``. ``make grade-TARGET`` runs any
+(``build/1g/src``), its constraints are ``constraints/1g``, its flow settings ``grade/1g/config.mk``, which can
+override the flow's and as closed override none, and its sign-off configuration is ``signoff/frp_1g.toml``. ``make grade-TARGET`` runs any
 target on the grade, and ``make signoff`` signs off releases 1.0 and 1.1 and then the grade.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The core clock period is 1.0 ns and the AXI clock, which passes every second core edge, has 2.0 ns. The
-specification's port budgets are stated as shares of the cycle, so each external delay keeps its share: the 800
-MHz figures are multiplied by 1.0/1.25 = 0.8. The macro power estimates for the drop analysis are energy per
+The core clock period is 1.0 ns and the AXI clock, which passes every second core edge, has 2.0 ns. The grade's
+limits keep each port budget's share of the cycle, so the 800 MHz external delays are multiplied by 1.0/1.25 =
+0.8. Where an external delay is mostly wire, as the retire stream's across the core is, the scaled figure is a
+requirement on the faster core (finding G2 in *Design review*). The macro power estimates for the drop analysis are energy per
 cycle at the specification's activity, so they scale with the clock by 1.25. Everything else is absolute and
 stays.
 

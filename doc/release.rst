@@ -3,8 +3,107 @@ Releases
 
 Each release is a signed-off layout of Lenticular-FRP with its views, constraints and integration notes. Release
 1.0 is the first hand-off. Release 1.1 adds the replay threshold as an engineering change on the routed layout of
-release 1.0, which stays frozen. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the
-change and signs off release 1.1.
+release 1.0, which stays frozen. Release 1.2 adds the 1 GHz grade, a second layout of the function of release
+1.1 at a 1.0 ns core clock. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the
+change and signs off release 1.1, then builds and signs off the grade.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1 GHz grade of the block for the faster core bin (plan, *1 GHz grade*). Its function is that
+of release 1.1, replay threshold included, with the same 20 macros, ``REPLAY_ENTRIES`` of 32 and the same
+outline. It is a new implementation from synthesis to GDS and views, built in ``build/1g`` from the 1.1 sources
+with the grade's constraints (``constraints/1g``) and configuration (``signoff/frp_1g.toml``), which includes
+the grade's locked limits. The release commit carries the annotated tag ``v1.2``. Releases 1.0 and 1.1 come out
+of the same checkout unchanged: the rebuilt 1.0 final DEF, netlist and synthesis netlist, and the 1.1 final DEF,
+have the SHA-256 of those released.
+
+The RTL, the bench, the floorplan, the pins, the macro arrangement, the power grid and the clock tree are those
+of release 1.1. The paths at 1.0 ns called for none of them to change (run record *1 GHz grade: first placed
+paths*). One script changed: the ECO stage now also repairs slew with the scan enable free, which the grade
+needed and release 1.0 does not reach.
+
+Sign-off
+~~~~~~~~
+
+The grade gave **SIGNOFF PASS** with ``--release``, and its own checks and the check of its views passed (run
+record *1 GHz grade: closure and sign-off*). The limits that differ from release 1.1 are the grade's: periods of
+1.0 and 2.0 ns, port budgets at 0.8 times the 800 MHz ones and macro power for the drop at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Check
+   * - Setup at SS, 5% OCV, 38 ps uncertainty
+     - slack >= 0 at 1.0 ns
+     - +40.1 ps (func), +5.37 ns (shift)
+     - sign-off ``slack``
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +9.4 ps at FF (func), +8.6 ps (shift), +27.4 ps at SS
+     - sign-off ``slack``
+   * - Skew at flops and SRAM clock pins
+     - 80 ps
+     - ``core_clk`` 41.1 ps (SS), 33.1 ps (FF), ``axi_clk`` 10.6 ps, 7.0 ps
+     - ``make grade-clock-report``
+   * - Insertion delay at SS
+     - 350 ps core, 420 ps AXI
+     - 262.2 ps, 236.5 ps
+     - ``make grade-clock-report``
+   * - SLVT share of cells, hold buffers
+     - 35%, under 10% of cell area
+     - 10.4%, 2.24%
+     - ``make grade-slvt-share``, ``make grade-hold-area``
+   * - Static IR drop per rail
+     - 2%, macros at 1.875 and 0.75 mW
+     - VDD 1.17%, VSS 1.90%
+     - sign-off ``ir``
+   * - Outline
+     - 54,800 um2
+     - 54,798 um2, utilization 55.2% over the L
+     - sign-off ``goals``, ``make grade-utilization``
+   * - Lookup and retire rate, lookup latency, region entry to slot 0
+     - 100%, 100%, 4 cycles, 7 cycles
+     - 100%, 100%, 4 cycles, 6 cycles
+     - bench ``+test=workload`` at 1.0 ns
+   * - DRC, LVS, routing
+     - no marker, clean
+     - 0, clean, 0 router violations
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90%; 85% and 70% caught
+     - 100% lines and branches; 30 of 30 and 20 of 20
+     - sign-off ``coverage``, ``mutants``
+   * - Scan shift, four-state, proof
+     - every chain, no unknown control output
+     - 16 chains of 564 to 565 flops; none unknown; proved
+     - ``make grade-own-checks``
+
+The grade has 50,063 cells after synthesis and 61,244 in the final layout, 27.5% LVT, 62.1% RVT and 10.4% SLVT.
+It draws 113.5 mW over the workload, against 91.2 mW at 800 MHz.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make grade-views`` writes the files of release 1.0's list below into ``build/1g/flow/views/``, built from the
+grade's layout. ``make grade-check-views`` read them as an integrator does: every port is constrained in both
+modes, and the worst slack is within 0.5 ps of sign-off's in ``func`` and within 13.3 ps in shift setup. The
+integration notes, section *1 GHz grade*, state what differs for an integrator of the grade.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.0 and 1.1 holds for the grade, whose RTL and bench are those of release 1.1.
+Besides that:
+
+- The VSS drop leaves 0.10 points of the 2% to the levels above. One attempt to widen the margin, M7 straps at
+  twice the density, raised the drop and was not taken.
+- The port budgets of the grade are requirements on the 1 GHz core. With the retire wire's 690 ps of release 1.0
+  the ``retire_valid`` paths would miss by about 96 ps.
+- The bench is that of release 1.1, unchanged. Its weaknesses were not fixed for the grade.
 
 Release 1.1
 -----------

@@ -183,3 +183,12 @@ Against release 1.1
 The grade spends its faster cycle on Vt and drive rather than on area: cell area grows by 1.5%, LVT and SLVT
 together rise from 29% to 38% of cells, and leakage from 2.66 to 2.68 mW. Energy per workload is unchanged, so
 power rises with the clock.
+
+Rebuilds
+--------
+
+Every stage of the grade runs at a fixed 8 threads. After its settings file was rewritten to say that no
+setting differs, the grade rebuilt from synthesis to the same final DEF (SHA-256 beginning 0926ac7770d7), and
+release 1.0 rebuilt to its released final DEF (140600871c3c) after each change to the ``Makefile``. ``make ci``
+with the grade's steps passed in a clone of commit 6353b8e with an empty ``HOME``, in 9 min 32 s on a build
+folder that held the clone's earlier run up to the grade's design check.
