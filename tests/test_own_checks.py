@@ -90,3 +90,26 @@ def test_scan_shift(tmp_path, netlist, code, message):
     assert result.returncode == code, result.stdout + result.stderr
     assert message in result.stdout
     assert ("scan shift: PASS" if code == 0 else "scan shift: FAIL") in result.stdout
+
+
+# paths by cause
+def sort_paths(table):
+    return run(sys.executable, ROOT / "scripts" / "sort_paths.py", "--period", "1000", CASES / table)
+
+
+def test_paths_sorted_by_cause():
+    result = sort_paths("paths_sorted.tsv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    counts = {}
+    for line in result.stdout.splitlines():
+        for cause in ("port budget", "macro access", "wire and detour", "logic depth", "Vt"):
+            if line.startswith(cause + " ") and line.split()[len(cause.split())].isdigit():
+                counts[cause] = int(line.split()[len(cause.split())])
+    assert counts == {"port budget": 1, "macro access": 1, "wire and detour": 1, "logic depth": 1, "Vt": 1}
+    assert "5 failing endpoints; worst slack -120.0 ps" in result.stdout
+
+
+@pytest.mark.parametrize("table", ["paths_short_row.tsv", "paths_empty.tsv", "paths_missing.tsv"])
+def test_paths_unreadable_table_fails(table):
+    result = sort_paths(table)
+    assert result.returncode != 0, result.stdout + result.stderr
