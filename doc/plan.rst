@@ -960,10 +960,14 @@ leaks least, and LVT lies between them. The grade places them as follows.
      - The clock to output of an LVT flop is the hold margin of every short path, including the macro inputs.
        RVT scan flops are never used. Timing repair may give a flop SLVT where its own path fails, which it did on
        97 of 9,035 in the first route, most of them in the footprint store and the replay buffer.
-   * - Clock tree buffers and the AXI clock gate
+   * - Clock tree buffers
      - LVT
      - Insertion delay is 262 ps at SS against 350 ps, so the tree needs no SLVT. SLVT trunk buffers stay the
        reserve.
+   * - AXI clock gate
+     - SLVT
+     - Synthesis keeps the RTL's LVT gate. Timing repair after the tree gave it SLVT, in release 1.0 as well.
+       It is one cell.
    * - Logic on the three stages that set the clock
      - SLVT
      - Synthesis maps to LVT and SLVT only, and gives SLVT to gates on paths whose estimate misses the clock:
