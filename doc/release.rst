@@ -14,9 +14,12 @@ Release 1.2 is the 1 GHz grade of the block for the faster core bin (plan, *1 GH
 of release 1.1, replay threshold included, with the same 20 macros, ``REPLAY_ENTRIES`` of 32 and the same
 outline. It is a new implementation from synthesis to GDS and views, built in ``build/1g`` from the 1.1 sources
 with the grade's constraints (``constraints/1g``) and configuration (``signoff/frp_1g.toml``), which includes
-the grade's locked limits. The release commit carries the annotated tag ``v1.2``. Releases 1.0 and 1.1 come out
-of the same checkout unchanged: the rebuilt 1.0 final DEF, netlist and synthesis netlist, and the 1.1 final DEF,
-have the SHA-256 of those released.
+the grade's locked limits. The release commit is 222f593, which carries the annotated tag ``v1.2``. ``make
+signoff`` in a clean checkout of that commit signed off release 1.0, release 1.1 with ``--release`` and the grade
+with ``--release``, and passed the own checks and the views check of each, in 61 min 27 s (run record *Release
+1.2 from a clean checkout*). Releases 1.0 and 1.1 come out of the same checkout unchanged: the rebuilt 1.0 final
+DEF, netlist and synthesis netlist, and the 1.1 final DEF, have the SHA-256 of those released, and the grade's
+final DEF is that of its closure in the working tree.
 
 The RTL, the bench, the floorplan, the pins, the macro arrangement, the power grid and the clock tree are those
 of release 1.1. The paths at 1.0 ns called for none of them to change (run record *1 GHz grade: first placed

@@ -42,3 +42,4 @@ grade_eco_scan_enable,sign-off electrical and slack after the ECO slew repair (p
 grade_grid_m7_double,routing with M7 straps doubled (rejected: IR drop 2.13% on VSS),64.8,0.0,9.2,4,0,7572,60560,grade_closure.rst
 grade_signoff_record,sign-off of the grade with --record (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
 grade_signoff_release,sign-off of the grade with --release (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
+signoff_release_1_2_clean_checkout,sign-off of releases 1.0 and 1.1 and of the 1 GHz grade from a clean checkout (pass; figures of the grade),40.1,,8.6,3,0,7592,61244,release_1_2.rst

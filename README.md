@@ -14,13 +14,15 @@ replay threshold in `CTRL` bits 3:2 as an engineering change on the routed 1.0 l
 model changes are patches in `eco/eco1`, its layout is the script `flow/eco1.tcl` on the frozen 1.0 database,
 and its commit is 05b3555, tagged `v1.1`. Release 1.2 adds the 1 GHz grade: the function of release 1.1 built
 anew from synthesis to GDS at a 1.0 ns core clock, in `build/1g`, with its own constraints (`constraints/1g`),
-settings (`grade/1g`) and sign-off configuration (`signoff/frp_1g.toml`); its commit is tagged `v1.2`.
+settings (`grade/1g`) and sign-off configuration (`signoff/frp_1g.toml`); its commit is 222f593, tagged
+`v1.2`.
 `doc/release.rst` gives what each release contains and what rests on estimates. `make signoff` from a clean
 checkout rebuilds release 1.0 to GDS and its views and gives **SIGNOFF PASS**, applies the change and gives
 **SIGNOFF PASS** for it with `--release`, then builds the grade and gives **SIGNOFF PASS** for it with
 `--release`, and every own check and the check of the hand-off views pass on all three layouts
-(`runs/release_1_2.rst`). No sign-off item is open: `signoff/pending` is empty. The known weaknesses, among them one open survivor of a review draw of mutants,
-are listed below.
+(`runs/release_1_2.rst`, 61 min 27 s from a clean checkout of 222f593). No sign-off item is open:
+`signoff/pending` is empty. The known weaknesses, among them one open survivor of a review draw of mutants, are
+listed below.
 
 The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
 unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
@@ -119,7 +121,8 @@ of the placed netlist against the RTL, the proof of the clocking unit's rules (`
 sign-off on the placed DEF and the floorplan check. For the engineering change it applies the patches to a copy
 and runs the change's lock, design, bench, coverage and mutants, and the patched model's tests. For the 1 GHz
 grade, whose RTL is that of the change, it runs the lock and design checks, the grade's flow through placement,
-the equivalence proof of its placed netlist, its early sign-off and its floorplan check. `make signoff`
+the equivalence proof of its placed netlist, its early sign-off and its floorplan check. From an empty build
+folder and an empty `HOME`, CI took 9 min 40 s on commit 70d36d6 (`runs/release_1_2.rst`). `make signoff`
 rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
 (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make
 check-views`), and then does the same for the change on top of it and for the 1 GHz grade. Any target runs on
