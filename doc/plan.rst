@@ -1044,3 +1044,192 @@ the scan enable free. Release 1.0 takes no ECO repair, so its layout is unchange
 PASS** with ``--release``, with +40.1 ps of setup at SS, +9.4 ps of hold at FF, and every own check and the check
 of the hand-off views passing (run record *1 GHz grade: closure and sign-off*). Its design review is G1 to G10 in
 *Design review*.
+
+Clock gating
+------------
+
+Release 1.3 gives the register banks of the 800 MHz block functional clock gates, as the specification's item on
+full scan and clock gating asks. Until release 1.2 the only gate was the AXI divider's, every other flop sat on
+the free-running tree, and a register that loads under an enable held its value through a feedback multiplexer.
+The block repeats in 96 cores, so each milliwatt counts 96 times. Release 1.3 has the function of release 1.1,
+replay threshold included, and is a new implementation from synthesis to the hand-off views in
+``build/cg``. Its RTL is a copy of the sources with the patches of release 1.1 and then those of ``gating/``
+applied (``build/cg/src``). It keeps the constraints, the outline, the notch, the 20 macros, ``REPLAY_ENTRIES``,
+the pins and the grid of release 1.0. Its flow settings are ``gating/config.mk`` and its sign-off configuration
+is ``signoff/frp_cg.toml``. ``make cg-TARGET`` runs any target on it.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.1 draws 91.15 mW over the workload, of which 76.43 mW are the macros, 9.26 mW the registers, 4.22 mW
+the clock tree, 2.66 mW leakage and 1.24 mW logic (run record *Release 1.1 power and register banks before clock
+gating*). Every macro figure is an estimate. The registers' power is nearly all clock-pin energy, 1.243 fJ a
+cycle for a flop whose bank never loads against a mean of 1.264 fJ, so a flop whose clock stops saves almost all
+of it. The 1.1 RTL has 159 register banks and 9,043 bits, and 8,224 of those bits load under an enable. The
+bit-weighted duty of the enables over the workload is 23.4%.
+
+Gate rule
+~~~~~~~~~
+
+A flop whose clock stops saves its clock pin and its share of the leaf net, :math:`E_f` = 1.556 fJ a cycle at
+the typical corner, and its hold multiplexer goes, :math:`E_m` = 0.004 fJ. An ICGx1 costs :math:`E_c` = 1.504 fJ
+a cycle while closed and :math:`E_o` = 2.62 fJ while open. A bank of W bits whose enable is high in a share d
+of cycles therefore gains from a gate while
+
+.. math::
+
+   d < d^*(W) = \frac{W (E_f + E_m) - E_c}{W E_f + E_o - E_c}
+
+which is 64.6% at 4 bits, 80.9% at 8, 95.1% at 32 and 98.6% at 99 bits. By energy alone a gate that stays
+closed pays from one bit. The gate's area, 0.2624 um2, is that of three hold multiplexers, so the rule sets the
+minimum bank width at 4 bits, where a gate costs no area. A bank is gated when it has a load enable, is 4 bits
+wide or more, and its duty over the workload is below :math:`d^*(W)`. ``scripts/bank_duty.py`` applies the rule to
+the measured duties and writes the result into ``gating/banks.tsv``.
+
+The rule selects 109 banks with 8,059 bits, 89% of all flops. It leaves 50 banks ungated: 42 that load in every
+cycle and so have no hold multiplexer, 5 that are narrower than 4 bits, and 2 above their break-even duty, the
+capture queue's back entry (293 bits at 99.92%) and the footprint builder's count (4 bits at 90.47%). One bank
+that the rule would select stays ungated with a reason: the BTB update's victim pointers (4 bits), whose two
+2-bit halves load under different enables, so each half is narrower than 4 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated bits
+     - All bits
+   * - ``u_replay_buffer``
+     - 35
+     - 3,280
+     - 3,401
+   * - ``u_capture``
+     - 20
+     - 1,251
+     - 1,560
+   * - ``u_fp_store``
+     - 7
+     - 674
+     - 1,014
+   * - ``u_btb``
+     - 7
+     - 667
+     - 677
+   * - ``u_replay``
+     - 5
+     - 634
+     - 650
+   * - ``u_retire_queue``
+     - 5
+     - 505
+     - 536
+   * - ``u_counters``
+     - 13
+     - 416
+     - 416
+   * - ``u_btb_update``
+     - 5
+     - 293
+     - 308
+   * - ``u_snoop``
+     - 4
+     - 172
+     - 180
+   * - ``u_lookup``
+     - 3
+     - 112
+     - 234
+   * - ``u_axi_regs``
+     - 5
+     - 55
+     - 60
+   * - ``u_clocking``
+     - 0
+     - 0
+     - 7
+   * - Total
+     - 109
+     - 8,059
+     - 9,043
+
+Source of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The gates stand in the RTL, as instances of ``frp_clock_gate`` in patches of ``gating/``, one gate for each
+selected bank. A synthesis trial with inferred gating on the 1.1 RTL, at a minimum of 4 bits, gated only 2,135
+of the 8,224 bits with an enable. It gated no register of an array written inside a loop (the replay buffer's
+entries, the queue slots, the counters, the retire queue's buffer, together over 6,000 bits), and it left 1,015
+bits whose enables it judged late. RTL gates reach every bank that the rule selects, give each gate a name that
+the checks and the records can follow, and keep the equivalence proof a plain comparison of RTL and netlist.
+They are an RTL change after freeze, made for this item of the specification. The testbench stays frozen and
+passes on the gated RTL as it stands, and coverage and the mutants run again on it.
+
+Under its gated clock a bank keeps its reset and its choice between several sources, and loses the hold
+multiplexer. The enable is the condition under which the 1.1 register loads, written as a signal of its own
+(``<bank>_load``), so that each edge that the gate passes loads exactly what release 1.1 loads.
+
+Macros
+~~~~~~
+
+The macros are not gated. Their views charge 1.345 pJ on each edge of a macro clock whatever ``ce_in`` is, and
+30.75 mW of the 47.35 mW that they charge for clock edges falls on idle edges, 21.40 mW of it on the ten
+footprint-store macros. A gate on each macro clock, enabled by its access, would remove up to that much from the
+sign-off figure. That saving is an estimate that rests on the views' clock energy only, since a real SRAM with
+its chip enable low draws far less, and the specification's own macro estimate (1.5 mW or 0.6 mW per macro) is
+added on top of the views in the sign-off figure. Against it stand real costs at the macro pins. A gate adds its
+delay, about 35 ps at SS, to a macro clock pin whose arrival already lies at the top of the register spread, so
+skew at the macro pins would rise toward the 80 ps limit, and hold into the macro inputs at FF, the thinnest
+margin of the block, would lose the same amount. The enable would be the access itself, which reaches the
+macros late in the cycle and would then have to meet the gate's setup at an earlier clock. The macro gating is
+therefore left out of release 1.3, and its estimated saving of up to 30.75 mW by the views is recorded apart
+from the registers' saving, as an estimate.
+
+Test enable and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate's test enable is ``scan_en``, so shift clocks every flop whatever the functional enables hold. The
+flops behind one gate are linked in a row of a scan chain (``SCAN_BY_GATE``), so that few shift paths cross
+between gated subtrees, where the skew between subtrees calls for hold buffers.
+
+The resets are synchronous, so a bank behind a gate sees its reset only at an edge that the gate passes. The
+enable of every bank with a reset therefore includes the unit's registered reset, ``(load) | !rst_n``. The core
+banks take ``core_rst_n``, which a joint reset also holds low through ``axi_hold``. The AXI banks sit behind the
+divider's gate, whose clock stops in a joint reset. The first AXI edge after a joint reset passes with
+``axi_rst_n`` still low, held there by ``axi_hold``, and the enable of each AXI bank with a reset includes
+``!axi_rst_n``, so that edge opens the bank's gate and resets it. Banks without a reset hold data that nothing
+reads before it is written.
+
+The gate's latch is open while the clock is low. At power-up an enable may be unknown, and so may the gated
+clock, until the first edge with the registered reset asserted, after which every enable with a reset term is
+high and every other enable is a function of reset registers. No gated clock or latch may be unknown after
+reset, and the four-state check tests that from time zero and with the resets high first.
+
+Clock tree
+~~~~~~~~~~
+
+Global placement puts each gate beside its bank, because the gated clock net pulls it to the bank's centre. The
+tree builder builds a subtree behind each gate and balances it with the free branches. The macro clock pins join
+the register tree at a leaf that no gate can stop (``flow/cts.tcl``). The skew limit of 80 ps holds at every
+flop and SRAM clock pin, counting every sink behind a gate, and insertion delay stays within 350 ps for
+``core_clk`` and 420 ps for ``axi_clk``. The own clock report counts the sinks behind gates and fails when a sink
+of the netlist is missing from its count.
+
+A gate's clock pin lies one or two levels above its bank's leaves, about 100 to 150 ps earlier than the bank's
+flops, so the enable must meet the gate's setup that much earlier than a data pin would. Most enables are short.
+The long ones run through wide compares: the capture builder's ``add_slot`` and ``start_open``, the footprint
+store's ``op_grant`` and ``snoop_grant``, the replay unit's ``start`` and ``tag_pass``, and the replay buffer's
+insert slots behind the clear compare. Two start at ports, ``fetch_req_valid`` at the lookup address and
+``retire_valid`` at the retire queue's write record. The gating check is timed at SS and FF with the gate's own
+clock arrival. Hold at an enable has the opposite sense, since the gate's clock arrives before that of the flops
+that launch the enable.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Each selected bank saves :math:`W (1 - d)(E_f + E_m)` a cycle and its gate costs :math:`d E_o + (1 - d) E_c`,
+at 800 MHz for the core banks and at 400 MHz for the AXI banks. Over the 109 selected banks the flops save
+8.60 mW and the gates cost 0.14 mW, so the registers and the tree should draw 8.46 mW less than in release 1.1.
+The macros, leakage and logic are taken as unchanged. The expected power over the workload is then
+91.15 - 8.46 = 82.69 mW, and ``signoff/frp_cg.toml`` holds it as a goal of at most 82.7 mW on ``power_mw``.
+The locked limit of 91.0 mW is a floor below release 1.1's figure. The derivation leaves out the hold buffers
+and any change in the tree's own buffers, and every figure that includes the macros is an estimate.
