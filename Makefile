@@ -87,6 +87,7 @@ endif
 
 include eco/eco.mk
 include grade/grade.mk
+include gating/gating.mk
 
 $(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/final.tcl)

@@ -1,0 +1,35 @@
+# register clock gating
+# The gated block is a new implementation of the 800 MHz block, from synthesis to the hand-off views, in a
+# build folder of its own. Its RTL is the latest release's with clock gates on its register banks: the sources
+# with the engineering change's patches applied, then the patches in gating/, in a copy. Its constraints are
+# those of release 1.0, its flow settings gating/config.mk, which override flow/config.mk, and its sign-off
+# configuration is signoff/DESIGN_cg.toml. Targets named cg-TARGET run TARGET on it: make cg-place,
+# make cg-signoff-level.
+CG          = cg
+CG_SRC      = build/$(CG)/src
+CG_PATCHES  = $(ECO_PATCHES) $(sort $(wildcard gating/*.patch))
+
+CG_MAKE = $(MAKE) --no-print-directory CG_NAME=$(CG) GRADE_CONFIG=gating/config.mk \
+  B=build/$(CG)/flow DESIGN_JSON=gating/design.json \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_$(CG).toml SIGNOFF_OUT=build/signoff/$(CG) CHECKS=build/$(CG)/checks \
+  VIEWS_CHECK=build/$(CG)/views_check PICTURE=runs/images/$(CG)_layout.png SIGNOFF_FLAGS=--release
+
+# The gated block's sign-off bench holds the release's twelve runs, so the release's own check of the run that
+# it leaves out applies here as well.
+ifneq ($(CG_NAME),)
+ECO_CHECKS = bench-runs
+BANKS      = gating/banks.tsv
+endif
+
+cg-src: $(CG_SRC)/applied
+
+$(CG_SRC)/applied: $(call stamp,$(CG_PATCHES) $(ECO_SOURCES))
+	rm -rf $(CG_SRC) && mkdir -p $(CG_SRC)
+	cp -r rtl tb model tests $(CG_SRC)/
+	for patch in $(CG_PATCHES); do patch -d $(CG_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+cg-%: cg-src
+	$(CG_MAKE) $*
+
+.PHONY: cg-src
