@@ -26,14 +26,20 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
 report_cts -out_file $::env(REPORTS)/cts_tree.rpt
 
-# axi subtree
-set gate [$block findInst u_clocking.u_axi_gate.u_icg]
-set axi_nets [list [[$gate findITerm GCLK] getNet]]
-for {set index 0} {$index < [llength $axi_nets]} {incr index} {
-  foreach iterm [[lindex $axi_nets $index] getITerms] {
+# gated subtrees
+# Every net behind a clock gate, the AXI divider's included, is kept apart, so that no macro joins a branch
+# that a gate can stop.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+for {set index 0} {$index < [llength $gated_nets]} {incr index} {
+  foreach iterm [[lindex $gated_nets $index] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend axi_nets [[$inst getFirstOutput] getNet]
+      lappend gated_nets [[$inst getFirstOutput] getNet]
     }
   }
 }
@@ -43,7 +49,7 @@ set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst getFirstOutput] getNet]
-  if {$net in $axi_nets} continue
+  if {$net in $gated_nets} continue
   foreach iterm [$net getITerms] {
     if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend leaves $inst

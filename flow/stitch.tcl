@@ -10,18 +10,60 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
+
+# banks behind clock gates
+# With SCAN_BY_GATE set, the flops behind one bank gate stand in the serpentine as one item at their mean
+# location and are linked in a row, so that few shift paths cross from one gated subtree to another, where
+# the skew between subtrees would call for hold buffers.
+set items {}
+if {[info exists ::env(SCAN_BY_GATE)] && $::env(SCAN_BY_GATE) ne ""} {
+  set axi_net [[[$block findInst u_clocking.u_axi_gate.u_icg] findITerm GCLK] getNet]
+  set members [dict create]
+  foreach entry $flops {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated && $net ne $axi_net} {
+      dict lappend members [$net getName] $entry
+    } else {
+      lappend items [list [list $entry] [lindex $entry 1] [lindex $entry 2]]
+    }
+  }
+  dict for {net group} $members {
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set row [lsort -integer -index 1 [lsort -integer -index 2 $group]]
+    lappend items [list $row [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  }
+} else {
+  foreach entry $flops {
+    lappend items [list [list $entry] [lindex $entry 1] [lindex $entry 2]]
+  }
+}
+
+set items [lsort -integer -index 2 $items]
+set total [llength $items]
 set order {}
 for {set band 0} {$band < $bands} {incr band} {
-  set first [expr {$band * $count / $bands}]
-  set last [expr {($band + 1) * $count / $bands - 1}]
-  set row [lsort -integer -index 1 [lrange $flops $first $last]]
+  set first [expr {$band * $total / $bands}]
+  set last [expr {($band + 1) * $total / $bands - 1}]
+  set row [lsort -integer -index 1 [lrange $items $first $last]]
   if {$band % 2} {
     set row [lreverse $row]
   }
-  foreach entry $row {
-    lappend order [lindex $entry 0]
+  foreach item $row {
+    foreach entry [lindex $item 0] {
+      lappend order [lindex $entry 0]
+    }
   }
 }
 
