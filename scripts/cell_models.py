@@ -12,7 +12,7 @@ ICG_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enabled;
-
+{force}
   always @(CLK or ENA or SE)
     if (!CLK) enabled = ENA | SE;
 
@@ -75,16 +75,18 @@ def output_pins(kit, macros):
     return outputs_of
 
 
-def write_shim(masters, kit, macros, path):
+def write_shim(masters, kit, macros, path, gate_enable_low=False):
     """Wrap each LVT and SLVT cell around its RVT twin. Flop outputs get 1 ps so that clock buffers, which
-    take no time here, can never let a flop see the new value of the flop before it."""
+    take no time here, can never let a flop see the new value of the flop before it. With gate_enable_low the
+    functional enable of every clock gate is forced low, so that only the test enable opens it."""
+    force = "  initial force ENA = 1'b0;\n" if gate_enable_low else ""
     lines = ["`timescale 1ns/1ps", ""]
     for master in sorted(masters):
         if master in macros:
             continue
         match = FLAVOUR.match(master)
         if master.startswith("ICG") and match:
-            lines.append(ICG_MODEL.format(name=master))
+            lines.append(ICG_MODEL.format(name=master, force=force))
             continue
         if not match:
             if master in kit and kit[master].sequential:

@@ -63,8 +63,9 @@ scan-shift: $(CHECK_NETLIST)
 
 # four states from power-up
 # Each design runs twice: with both resets low from time zero, and high for two cycles before the joint reset.
+FOUR_STATE_BENCH ?= tb/four_state/frp_four_state_tb.sv
 FOUR_STATE = python3 scripts/four_state.py --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
-  --bench tb/four_state/frp_four_state_tb.sv --simulator '$(SIM_RUN)'
+  --bench $(FOUR_STATE_BENCH) --simulator '$(SIM_RUN)'
 HIGH_FIRST = --plusargs +resets_high_first
 
 four-state-rtl:
@@ -79,9 +80,18 @@ four-state-netlists: $(CHECK_NETLIST)
 
 four-state: four-state-rtl four-state-netlists
 
+# register clock gating
+# Only a block with bank gates has a gating table, BANKS, which selects the banks and says which are gated.
+gating-check: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	@test -n "$(BANKS)" || (echo "gating check: no gating table, set BANKS"; echo "gating check: FAIL"; exit 1)
+	@python3 scripts/gating_check.py --netlist "$(CHECK_NETLIST)" --banks $(BANKS) --design $(DESIGN_JSON) \
+	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --report $(CHECKS)/gating.rpt
+
 # all of them
 # Flat timing across a hierarchy is not among them, because the block is one flat level.
-OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof $(ECO_CHECKS)
+OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof $(if $(BANKS),gating-check) \
+  $(ECO_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -94,18 +104,22 @@ own-checks:
 own-checks-help:
 	@echo "clock-report    skew within each clock at flops and macro clock pins, 80 ps, every corner;"
 	@echo "                insertion delay at the slow corner, core_clk 350 ps, axi_clk 420 ps;"
+	@echo "                every flop and macro clock pin of the layout timed, sinks behind clock gates by clock;"
 	@echo "                macro clock arrivals in $(CLOCK_OUT)/macro_clock_arrivals.tsv"
 	@echo "hold-area       hold delay cells and hold repair buffers, under 10% of cell area"
 	@echo "slvt-share      SLVT cells, at most 35% of cells"
 	@echo "utilization     the floorplan check on the latest layout, with its utilization over the L"
-	@echo "scan-shift      a pattern through all $(SCAN_CHAINS) chains of the latest netlist, polarity and length"
-	@echo "four-state      no unknown control output after a joint reset, RTL and netlists"
+	@echo "scan-shift      a pattern through all $(SCAN_CHAINS) chains of the latest netlist, polarity and length,"
+	@echo "                with the functional enable of every clock gate forced low"
+	@echo "four-state      no unknown control output, gated clock or gate latch after a joint reset, RTL and netlists"
+	@echo "gating-check    (blocks with bank gates, BANKS=table) flops behind bank gates by unit, against the banks"
+	@echo "                that the table marks gated; every gate's test enable driven by scan_en"
 	@echo "proof           the clocking unit's rules behind the multicycle path on the registered AXI reset"
 	@echo "bench-runs      (engineering changes) the frozen release's bench runs that the change's sign-off leaves out"
 	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
 
 .PHONY: clock-report hold-area slvt-share utilization scan-shift four-state four-state-rtl four-state-netlists \
-  own-checks own-checks-help
+  gating-check own-checks own-checks-help
 
 # proof of the clocking unit's rules
 # The multicycle path on the registered AXI reset rests on these rules, so they are proved for every input

@@ -17,7 +17,9 @@ class Corner:
         self.clocks = []
         self.sinks = []
         self.unclocked = []
+        self.gated = set()
         self.fanout = None
+        self.inventory = {}
         complete = False
         with open(path) as text:
             for line in text:
@@ -34,8 +36,12 @@ class Corner:
                 elif key == "sink":
                     clock, kind, pin, master, arrival = fields[1:6]
                     self.sinks.append((clock, kind, pin, master, float(arrival)))
+                    if len(fields) > 6 and fields[6] != "-":
+                        self.gated.add((clock, pin))
                 elif key == "unclocked":
                     self.unclocked.append(fields[1])
+                elif key == "inventory":
+                    self.inventory[fields[1]] = int(fields[2])
                 elif key == "fanout":
                     self.fanout = (int(fields[1]), fields[2])
                 elif key == "end":
@@ -129,8 +135,22 @@ def main():
         if corner.unclocked:
             faults.append(f"{corner.name}: {len(corner.unclocked)} clock pins see no clock, such as {corner.unclocked[0]}")
 
+    # every sink timed
+    for corner in corners:
+        if "flop" not in corner.inventory or "macro" not in corner.inventory:
+            faults.append(f"{corner.name}: the arrivals hold no count of the layout's flops and macro clock pins")
+            continue
+        timed = {pin for _, _, pin, _, _ in corner.sinks}
+        present = corner.inventory["flop"] + corner.inventory["macro"]
+        lines.append(f"{corner.name}: {len(timed)} clock pins timed, the layout has {corner.inventory['flop']} flops, "
+                     f"{corner.inventory['macro']} macro clock pins and {corner.inventory.get('gate', 0)} clock gates")
+        if len(timed) != present:
+            faults.append(f"{corner.name}: {len(timed)} clock pins timed, but the layout has {present} flops and "
+                          f"macro clock pins")
+
     # skew
-    lines.append(f"{'corner':8}{'clock':10}{'flops':>7}{'macro pins':>12}{'earliest':>10}{'latest':>9}{'skew':>8}")
+    lines.append(f"{'corner':8}{'clock':10}{'flops':>7}{'macro pins':>12}{'behind gates':>14}{'earliest':>10}"
+                 f"{'latest':>9}{'skew':>8}")
     latest = {}
     macro_arrivals = {}
     for corner in corners:
@@ -143,7 +163,8 @@ def main():
                        for kind, pin, master, arrival in sinks]
             skew = max(counted) - min(counted)
             flops = sum(1 for kind, *_ in sinks if kind == "flop")
-            lines.append(f"{corner.name:8}{clock:10}{flops:7}{len(sinks) - flops:12}{min(counted):10.1f}"
+            gated = sum(1 for _, pin, _, _ in sinks if (clock, pin) in corner.gated)
+            lines.append(f"{corner.name:8}{clock:10}{flops:7}{len(sinks) - flops:12}{gated:14}{min(counted):10.1f}"
                          f"{max(counted):9.1f}{skew:8.1f}")
             if skew > args.skew:
                 faults.append(f"{corner.name}: skew of {clock} is {skew:.1f} ps, over {args.skew:.0f} ps")

@@ -64,6 +64,50 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
   }
 }
 
+# clock gates above each sink
+# A sink's clock net is followed back through buffers and inverters to the port, and every clock gate on the
+# way is listed, nearest first.
+set gates_above {}
+proc gates_above {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set name [$net getName]
+  if {[dict exists $::gates_above $name]} {
+    return [dict get $::gates_above $name]
+  }
+  set gates {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master] && [[$driver getMTerm] getName] eq "GCLK"} {
+      set gates [list [string map {\\ {}} [$inst getName]] {*}[gates_above [[$inst findITerm CLK] getNet]]]
+    } elseif {[regexp {^(BUF|CKBUF|HB\dxp67|INV|CKINV)} $master] && [$inst findITerm A] ne "NULL"} {
+      set gates [gates_above [[$inst findITerm A] getNet]]
+    }
+  }
+  dict set ::gates_above $name $gates
+  return $gates
+}
+
+# sinks in the layout
+# The timed sinks are held to a count taken from the cells alone, without the timer: every cell with a CLK
+# pin other than a clock gate, and every macro pin whose name ends in clk.
+set inventory {flop 0 macro 0 gate 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach mterm [$master getMTerms] {
+      if {[regexp {clk$} [$mterm getName]]} {
+        dict incr inventory macro
+      }
+    }
+  } elseif {[$master findMTerm CLK] ne "NULL"} {
+    dict incr inventory [expr {[regexp {^ICG} [$master getName]] ? "gate" : "flop"}]
+  }
+}
+
 # arrivals
 # Each sink's rising-edge arrival is the mean of its early and late derated arrivals.
 set out [open $::env(ARRIVALS) w]
@@ -93,12 +137,17 @@ foreach {kind pins} [list flop $flops macro $macro_pins] {
       continue
     }
     set arrival [expr {([$early arrival] + [$late arrival]) / 2.0 * 1e12}]
+    set gates [join [gates_above [[sta::sta_to_db_pin $pin] getNet]] ,]
     foreach clock $clocks {
-      puts $out [format "sink\t%s\t%s\t%s\t%s\t%.2f" [get_name $clock] $kind $name $cell $arrival]
+      puts $out [format "sink\t%s\t%s\t%s\t%s\t%.2f\t%s" [get_name $clock] $kind $name $cell $arrival \
+        [expr {$gates eq "" ? "-" : $gates}]]
     }
   }
 }
 lassign [lsort -stride 2 -index 1 -integer -decreasing $fanout] widest_net widest
 puts $out "fanout\t$widest\t$widest_net"
+dict for {kind count} $inventory {
+  puts $out "inventory\t$kind\t$count"
+}
 puts $out "end"
 close $out

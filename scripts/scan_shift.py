@@ -105,13 +105,16 @@ def main():
         netlist = Netlist(args.netlist)
         netlist.connect(output_pins(kit, macros))
         chains, faults = trace(netlist, args.chains)
-        write_shim(netlist.masters(), kit, macros, os.path.join(args.out, "cells.v"))
+        # Gates open in the shift by their test enable alone, as they are after reset.
+        write_shim(netlist.masters(), kit, macros, os.path.join(args.out, "cells.v"), gate_enable_low=True)
+        gates = sum(1 for instance in netlist.instances.values() if instance.master.startswith("ICG"))
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"scan shift: cannot run: {error!r}")
         print("scan shift: FAIL")
         return 1
 
     print(f"netlist {args.netlist}: {sum(len(flops) for flops, _ in chains)} flops on {len(chains)} chains")
+    print(f"{gates} clock gates, each with its functional enable forced low")
     for chain, (flops, inverted) in enumerate(chains):
         print(f"chain {chain:2}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
     if faults:

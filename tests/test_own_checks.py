@@ -31,7 +31,18 @@ def test_clock_report_passes():
     assert result.stdout.endswith("clock report: PASS\n")
 
 
+def test_clock_report_counts_sinks_behind_gates():
+    result = clock_report("clock_slow_gated.txt", "clock_fast_gated.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "slow: 23 clock pins timed, the layout has 20 flops, 3 macro clock pins and 2 clock gates" in result.stdout
+    rows = {tuple(line.split()[:2]): line.split()[4] for line in result.stdout.splitlines()
+            if line.startswith(("slow ", "fast "))}
+    assert rows[("slow", "core_clk")] == "4" and rows[("slow", "axi_clk")] == "4"
+
+
 @pytest.mark.parametrize("slow, fast, message", [
+    ("clock_slow_gated_missing.txt", "clock_fast_gated.txt",
+     "slow: 22 clock pins timed, but the layout has 23 flops and macro clock pins"),
     ("clock_slow.txt", "clock_fast_skewed.txt", "fast: skew of core_clk is 120.0 ps, over 80 ps"),
     ("clock_slow_late.txt", "clock_fast.txt", "insertion delay of core_clk is 362.0 ps, over 350 ps"),
     ("clock_slow_no_tree.txt", "clock_fast.txt", "no clock tree is built"),
@@ -90,6 +101,64 @@ def test_scan_shift(tmp_path, netlist, code, message):
     assert result.returncode == code, result.stdout + result.stderr
     assert message in result.stdout
     assert ("scan shift: PASS" if code == 0 else "scan shift: FAIL") in result.stdout
+
+
+@pytest.mark.parametrize("netlist, code, message", [
+    ("scan_gated_good.v", 0, "SCAN SHIFT PASS"),
+    ("scan_gate_test_enable_low.v", 2, "chain 3: FAIL at shift"),
+])
+def test_scan_shift_through_gates(tmp_path, netlist, code, message):
+    result = run("make", "--no-print-directory", "scan-shift", f"CHECK_NETLIST={CASES / netlist}",
+                 f"CHECKS={tmp_path}")
+    assert result.returncode == code, result.stdout + result.stderr
+    assert "1 clock gates, each with its functional enable forced low" in result.stdout
+    assert message in result.stdout
+
+
+# four states at the clock gates
+@pytest.mark.parametrize("design, code, message", [
+    ("four_state_gate_good.json", 0, "1 clock gates watched, 0 with an unknown latch or GCLK after reset"),
+    ("four_state_gate_no_reset.json", 2, "gate u_count_gate.u_icg: FAIL at"),
+])
+def test_four_state_gate(tmp_path, design, code, message):
+    result = run("make", "--no-print-directory", "four-state-rtl", f"DESIGN_JSON=tests/cases/{design}",
+                 f"FOUR_STATE_BENCH={CASES / 'four_state_gate_tb.sv'}", f"CHECKS={tmp_path}")
+    assert result.returncode == code, result.stdout + result.stderr
+    assert message in result.stdout
+    assert ("four-state: PASS" if code == 0 else "four-state: FAIL") in result.stdout
+
+
+# register clock gating
+def gating_check(tmp_path, netlist, banks):
+    return run("make", "--no-print-directory", "gating-check", f"CHECK_NETLIST={CASES / netlist}",
+               f"BANKS={CASES / banks if banks else ''}", f"CHECKS={tmp_path}")
+
+
+def test_gating_check_passes(tmp_path):
+    result = gating_check(tmp_path, "gating_good.v", "gating_banks.tsv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = {line.split()[0]: line.split()[1:] for line in result.stdout.splitlines() if line.startswith("u_")}
+    assert rows["u_replay_buffer"] == ["6", "5", "0", "2"]
+    assert rows["u_axi_regs"] == ["3", "2", "3", "1"]
+    assert result.stdout.endswith("gating check: PASS\n")
+
+
+@pytest.mark.parametrize("netlist, banks, message", [
+    ("gating_flop_on_root.v", "gating_banks.tsv", "bank replay_buffer entry_valid[0], entry_pc[0] is marked gated "
+     "but 1 of its 3 flops are behind no bank gate, such as u_replay_buffer.entry_pc[1]$_DFFE_PP_"),
+    ("gating_test_enable_low.v", "gating_banks.tsv",
+     "test enable of u_replay_buffer.g_entry[1].u_gate.u_icg is not driven by scan_en"),
+    ("gating_good.v", "gating_banks_no_reason.tsv",
+     "bank replay_buffer search_copy (line 6) is not gated and gives no reason"),
+    ("gating_good.v", "gating_banks_epoch_missing.tsv", "2 flops behind a bank gate belong to no bank marked gated"),
+    ("gating_good.v", "gating_banks_missing.tsv", "cannot run"),
+    ("gating_good.v", None, "no gating table"),
+])
+def test_gating_check_fails(tmp_path, netlist, banks, message):
+    result = gating_check(tmp_path, netlist, banks)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert message in result.stdout
+    assert "gating check: FAIL" in result.stdout
 
 
 # paths by cause
