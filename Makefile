@@ -163,7 +163,8 @@ check-views: views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
-# make signoff signs off release 1.0, then the engineering change on top of it, then the speed grade.
+# make signoff signs off release 1.0, then the engineering change on top of it, then the speed grade, then the
+# gated block.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/full
 
@@ -172,6 +173,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-level || echo "release 1.0" >> build/signoff/levels.failed
 	$(MAKE) --no-print-directory eco-signoff-level || echo "$(ECO)" >> build/signoff/levels.failed
 	$(MAKE) --no-print-directory grade-signoff-level || echo "$(GRADE)" >> build/signoff/levels.failed
+	$(MAKE) --no-print-directory cg-signoff-level || echo "$(CG)" >> build/signoff/levels.failed
 	@if [ -e build/signoff/levels.failed ]; then echo "failed: $$(cat build/signoff/levels.failed)"; exit 1; fi
 
 # The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
@@ -233,6 +235,12 @@ ci:
 	$(MAKE) grade-equivalence
 	$(MAKE) grade-early
 	$(MAKE) grade-check-floorplan
+	$(MAKE) cg-src
+	signoff run signoff/$(DESIGN)_$(CG).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(CG)_ci
+	$(MAKE) cg-place
+	$(MAKE) cg-equivalence
+	$(MAKE) cg-early
+	$(MAKE) cg-check-floorplan
 
 include scripts/checks.mk
 

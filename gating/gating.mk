@@ -33,3 +33,24 @@ cg-%: cg-src
 	$(CG_MAKE) $*
 
 .PHONY: cg-src
+
+# bank table and power
+# The duties come from release 1.1's RTL over the workload run, and the table applies the gate rule. The power of
+# any level's sign-off run is taken apart by group and unit: make power-breakdown, make cg-power-breakdown.
+DUTY = build/duty
+
+bank-table: eco-src
+	python3 scripts/bank_duty.py --design eco/$(ECO)/design.json --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --simulator '$(SIM_RUN)' --out $(DUTY) --table gating/banks.tsv --macro-table $(DUTY)/macros.tsv \
+	  --change-table $(DUTY)/changes.tsv
+
+gate-rule:
+	python3 scripts/gate_rule.py --instances build/signoff/$(ECO)/power/instances.tsv \
+	  --netlist build/$(ECO)/flow/11_final.v --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --report $(SIGNOFF_OUT)/report.json \
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --limits signoff/frp.limits.toml
+
+.PHONY: bank-table gate-rule power-breakdown

@@ -13,16 +13,12 @@ workload (``+test=workload``) on the final netlist with extracted parasitics, at
 
 .. code-block:: text
 
-   python3 scripts/power_breakdown.py --report build/signoff/eco1/report.json \
-     --instances build/signoff/eco1/power/instances.tsv --limits signoff/frp.limits.toml
-   python3 scripts/bank_duty.py --design eco/eco1/design.json --kit $FLOW_HOME/platforms/asap7/verilog/stdcell \
-     --macros tb/macros/*.sv --simulator "$(SIM_RUN)" --out build/duty --table gating/banks.tsv \
-     --macro-table build/duty/macros.tsv --change-table build/duty/changes.tsv
-   python3 scripts/gate_rule.py --instances build/signoff/eco1/power/instances.tsv \
-     --netlist build/eco1/flow/11_final.v --kit $FLOW_HOME/platforms/asap7/verilog/stdcell \
-     --macros tb/macros/*.sv --liberty $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_{TT,SS}_nldm_220123.lib
+   make power-breakdown SIGNOFF_OUT=build/signoff/eco1
+   make bank-table
+   make gate-rule
 
-``SIM_RUN`` is the simulator's command line from ``tools/tools.mk``.
+``make bank-table`` runs ``scripts/bank_duty.py`` with the simulator's command line from ``tools/tools.mk``, and
+``make gate-rule`` runs ``scripts/gate_rule.py`` on the 1.1 sign-off run and the kit's LVT Liberty at TT and SS.
 
 Power
 -----
