@@ -65,7 +65,7 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "AxPROT is ignored, address bits 1:0 are not decoded, and every writable bit lies in bits 3:0 of byte lane 0"
 
 [[fault]]
-name = "cg_bench_runs_catch_stuck_counters"
-build = '''sed -i 's/values\[i\] + 32.d1;/values[i];/' rtl/frp_counters.sv'''
+name = "cg_bench_runs_catch_closed_counter_gates"
+build = '''sed -i 's/assign counter_load = events\[i\] || /assign counter_load = /' gating/rtl_1_a.patch'''
 command = "make cg-bench-runs"
 says = "bench runs: FAIL"
