@@ -1176,13 +1176,13 @@ The macros are not gated. Their views charge 1.345 pJ on each edge of a macro cl
 footprint-store macros. A gate on each macro clock, enabled by its access, would remove up to that much from the
 sign-off figure. That saving is an estimate that rests on the views' clock energy only, since a real SRAM with
 its chip enable low draws far less, and the specification's own macro estimate (1.5 mW or 0.6 mW per macro) is
-added on top of the views in the sign-off figure. Against it stand real costs at the macro pins. A gate adds its
-delay, about 35 ps at SS, to a macro clock pin whose arrival already lies at the top of the register spread, so
-skew at the macro pins would rise toward the 80 ps limit, and hold into the macro inputs at FF, the thinnest
-margin of the block, would lose the same amount. The enable would be the access itself, which reaches the
-macros late in the cycle and would then have to meet the gate's setup at an earlier clock. The macro gating is
-therefore left out of release 1.3, and its estimated saving of up to 30.75 mW by the views is recorded apart
-from the registers' saving, as an estimate.
+added on top of the views in the sign-off figure. Against it stand real costs at the macro pins. The macro
+clock pins are the latest sinks of the gated block's tree (up to 319.4 ps at SS), and a gate adds 28 to 35 ps
+there, which would take the skew to 86 to 93 ps against the 80 ps limit and the insertion delay to 347 to
+354 ps against 350 ps. Hold into the macro inputs at FF has +19.3 ps, and a gate would take 12 to 16 ps of it.
+The enables themselves would be easy, since every macro enable pin comes from a register with at least
++797 ps of setup at SS. The macro gating is therefore left out of release 1.3, and its estimated saving of up
+to 30.75 mW by the views is recorded apart from the registers' saving, as an estimate.
 
 Test enable and resets
 ~~~~~~~~~~~~~~~~~~~~~~
