@@ -54,3 +54,21 @@ power-breakdown:
 	  --instances $(SIGNOFF_OUT)/power/instances.tsv --limits signoff/frp.limits.toml
 
 .PHONY: bank-table gate-rule power-breakdown
+
+# picture of the gated block
+# The routed layout with a ring around each clock gate, reduced to 800 pixels and 32 colours.
+CG_PICTURE = runs/images/$(CG)_layout.png
+CG_FLOW    = build/$(CG)/flow
+
+cg-gates-picture: cg-src
+	$(MAKE) --no-print-directory cg-final
+	mkdir -p $(CG_FLOW)/logs $(dir $(CG_PICTURE))
+	awk '$$1 == "-" && $$3 ~ /^ICG/ {print $$2}' $(CG_FLOW)/11_final.def > $(CG_FLOW)/reports/clock_gates.txt
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(CG_FLOW)/11_final.def \
+	  ECO_CELLS=$(CG_FLOW)/reports/clock_gates.txt CELLS_IMAGE=$(CG_FLOW)/picture_cells.png \
+	  DRAW=$(CG_FLOW)/picture_rings.txt QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  scripts/eco_picture.tcl > $(CG_FLOW)/logs/picture.log 2>&1
+	convert $(CG_FLOW)/picture_cells.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(CG_FLOW)/picture_rings.txt)" -resize 800x800 -colors 32 PNG8:$(CG_PICTURE)
+
+.PHONY: cg-gates-picture
