@@ -9,8 +9,9 @@ read-through (R) took the signed-off design and its hand-off files as an integra
 findings are the reason for the only RTL change after freeze (R1). The replay-threshold change of release 1.1 (E)
 was reviewed by an engineer who had no part in it and was given only the specification and the plan of the
 change. The plan of the 1 GHz grade (G) was reviewed the same way, with the grade's limits, after the first
-placed paths had been read and before closure. Each finding below changed the plan or the specification as stated, or says why it needed no change, and
-no target was eased.
+placed paths had been read and before closure. The clock gating plan of release 1.3 (C) was reviewed by an
+engineer who had no part in it, given the requirements, the plan and the RTL. Each finding below changed the plan
+or the specification as stated, or says why it needed no change, and no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
 performance or margin in a narrow case. The runs named below are the testbench's, and each prints
@@ -384,3 +385,127 @@ the reference model by its own tests.
        1.1. The AXI flops join the chains by placement like every other flop.
      - Sign-off ``slack`` (shift, FF), ``make scan-shift``
      - passed
+   * - C1
+     - A bank whose enable is high for exactly one cycle, such as ``events[3]`` of ``u_counters`` or a snoop
+       table append, must load at the edge that ends that cycle (E+1) and not at E+2. The enable falls just after
+       E+1, while the clock is high, and a gate that followed it there would cut the gated pulse short or pass a
+       second edge.
+     - serious
+     - No change. The gate's latch takes the enable while ``clk`` is low and holds it while ``clk`` is high, so
+       the gated clock passes E+1 whole, and the fall after E+1 reaches it only in the low phase before E+2,
+       which is blocked. The bank loads at E+1 what release 1.1 loads. A gate model without its latch loads the
+       counter early and twice, and the unit test fails on it.
+     - ``tests/test_gated_units.py`` (counters against an ungated model), sign-off ``bench`` and ``gatesim``
+     - passed
+   * - C2
+     - The first access after each reset. A synchronous reset reaches a gated bank only at edges that its gate
+       passes, so a bank whose enable lacked the reset term would keep its value through a core or AXI reset,
+       such as an event counter or ``CTRL``.
+     - serious
+     - No change. All 21 gated banks with a reset (13 counters, both init sweeps, the epoch sweep, the replay
+       buffer's ``held`` and ``write_pointer``, ``CTRL``, ``EPOCH`` and the read data) have the registered
+       reset of their domain in the enable, so each edge from the first after the reset is registered to the one
+       at which its release is sampled passes and resets the bank. From the next edge each enable is the 1.1
+       load condition, so a load in the first cycle after the reset is taken. With the reset term taken out of a
+       counter gate, ``+test=reset_core`` and the unit test fail.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_joint``, ``tests/test_gated_units.py``
+     - passed
+   * - C3
+     - Scan shift with every functional enable low. A gate whose test enable were not ``scan_en`` would stop its
+       bank in shift and cut its chain, and the AXI banks sit behind two gates in series.
+     - serious
+     - No change to the design. The test enable of all 110 gates, the AXI divider's included, is driven by
+       ``scan_en``, so both gates ahead of an AXI bank pass every shift edge. The first gated layout could not be
+       checked, because resizing had left one RVT gate in it (``ICGx8DC_ASAP7_75t_R`` at
+       ``u_retire_queue.g_buffer[3].u_gate.u_icg``) that the cell model writer refuses, so the flow now keeps
+       RVT clock gates out. On the final layout a pattern passes all 16 chains (564 or 565 flops each) with all
+       110 functional enables forced low. The gating check finds 8,051 flops behind bank gates and 110 gates, and
+       shift hold at FF is +6.8 ps.
+     - ``make cg-scan-shift``, ``make cg-gating-check``, sign-off ``slack`` (shift, FF)
+     - passed
+   * - C4
+     - Joint reset, both inputs sampled low at edge J and released at R. The divider stops after J+1, and the
+       AXI registers see no edge with ``axi_rst_n`` low before it stops (an AXI edge at J+1 still sees the old
+       value). After R the first AXI edges are R+2 and R+4. If the gates of ``CTRL``, ``EPOCH`` and the read
+       data did not open at those edges, the three banks would keep their values through the joint reset.
+     - serious
+     - No change. ``axi_hold`` keeps ``axi_rst_n`` low up to R+4, and the enables of the three banks include
+       ``!axi_rst_n``. Each AXI gate's latch is open while ``axi_clk`` is low, so it has taken the enable before
+       R+2 and R+4, and the banks reset at both edges. A write offered in the first cycle after R loads ``CTRL``.
+       With the reset term taken out of the ``CTRL`` gate, ``+test=reset_joint`` and ``+test=reset_axi`` read
+       0x3 where 0 is expected, and the unit test fails.
+     - ``+test=reset_joint``, ``+test=reset_axi``, ``tests/test_gated_units.py`` (clocking and AXI registers),
+       ``make proof``
+     - passed
+   * - C5
+     - At time zero every gate's latch and gated clock is unknown, and with the resets held high for two cycles
+       first the enables stay unknown until the joint reset. A gate whose enable stayed unknown after the reset
+       would clock its bank with unknown edges, and a simulation from power-up would lose the bank.
+     - serious
+     - No change to the design. The registered core reset is known from the first edge of a reset, so every
+       enable with a reset term is 1 from then on, and the other enables depend on registers with a reset and on
+       the ports. The AXI gates hang on ``axi_clk``, which is low from the second edge of a joint reset, so their
+       latches are open and take ``!axi_rst_n``. The check finds all 110 gates known at each of 1,600 samples
+       after the reset, on the RTL, the synthesized netlist and the final layout's netlist, from time zero and
+       with the resets high first. The layout runs could not start on the first gated layout, which held the RVT
+       gate of C3.
+     - ``make cg-four-state``
+     - passed
+   * - C6
+     - A gate's clock pin lies ahead of its bank's leaves, so its enable has less setup time than a data pin of
+       the bank, and an enable from a port with a minimum input delay of 0 has the least hold margin at FF. The
+       long enables run through wide compares (``add_slot`` and ``start_open`` of the footprint builder) or start
+       at a port (``retire_valid``, ``snoop_valid``, ``fetch_req_valid``, the AXI valids).
+     - serious
+     - No change. Sign-off times the enable pin of all 110 gates in both modes. On the final layout the worst
+       enable setup at SS is +106.3 ps in ``func``, ``u_capture.g_slot[1]`` from ``u_retire_queue.buffer[2]``,
+       against +59.7 ps for the worst path of the block (``u_snoop.entry_marker[6]`` from ``retire_valid``), and
+       +5,396.6 ps in ``shift``. The worst enable hold at FF is +36.8 ps in ``func`` and +15.9 ps in ``shift``,
+       both at ``u_axi_regs.u_gate_held_word`` from ``s_axi_awvalid``, against +8.2 ps and +6.8 ps for the
+       worst hold of the block in the two modes.
+     - Sign-off ``slack``
+     - passed: setup +106.3 ps (SS), hold +36.8 ps (FF, ``func``) and +15.9 ps (FF, ``shift``)
+   * - C7
+     - The plan leaves the 22 macro clock pins ungated for three reasons: skew and insertion delay, hold into
+       the macro inputs at FF, and an enable that would arrive late for a gate clocked ahead of the macro.
+     - minor
+     - The plan's sentence on a late enable was replaced by the setup of the macro enables, and the decision
+       stands on the first two reasons. Every macro enable pin is driven by a register (``tag_enable``,
+       ``slot_enable``, ``port_enable``, and the retire queue's ``read_enable`` and ``write_enable``), and on the
+       final layout has at least +782.6 ps of setup at SS, so a gate enabled from those registers would have time
+       to spare. The first two reasons hold. The macro pins are the latest sinks of the core tree, 271.7 to
+       319.5 ps at SS against 262.4 to 307.8 ps for the flops. A gate of 28 to 35 ps at SS ahead of the latest
+       would give 85 to 92 ps of skew against 80 ps, and 347 to 354 ps of insertion delay against 350 ps,
+       unless the tree were rebalanced. The worst macro input hold at FF is +19.4 ps (BTB bank 0 write data),
+       against about 12 to 16 ps for a gate at FF.
+     - ``make cg-clock-report``, sign-off ``slack``
+     - passed
+   * - C8
+     - The gate rule and its choice of 109 banks, recomputed from the plan's energies and the duties of the bank
+       table. The rule prices every gate as an ICGx1.
+     - minor
+     - The formula and the choice hold. With :math:`E_o` = 2.62 fJ the break-even duty is 64.5% at 4 bits (the
+       plan's 64.6% takes the record's 2.615 fJ), 80.9% at 8, 95.1% at 32, 98.6% at 99 and 99.68% at 293 bits,
+       and the rule selects exactly the 109 banks and 8,059 bits marked gated, with the victim pointers left out
+       for the stated reason. The final layout keeps no ICGx1, however. The tree builder and repair gave all 110
+       gates larger cells (52 ICGx2 and 33 of the 0.70 um2 DC cells among them, 61 SLVT and 49 LVT). Priced with
+       its own cell (``ICGx8DC_ASAP7_75t_L``, 3.66 fJ closed and about 8.2 fJ open), the gate of ``values[0]`` in
+       ``u_counters`` breaks even at 85.1% against a duty of 93.55% and costs 3.65 uW more than it saves, and
+       that of ``last_region`` in ``u_replay`` breaks even at 86.7% against 93.55% and costs 3.33 uW more. Every
+       other gate gains with its own cell, the closest being the capture queue's front entry (99.4% against
+       99.34%) and the lookup's ``l1`` and ``l2`` registers (93.9% against 93.55%). Priced at their own cells
+       the 109 gates save 8.37 mW net, against 8.46 mW as ICGx1. The rule is to price a gate at the cell that
+       the tree gives it, or the flow is to keep the gates of high-duty banks small.
+     - The workload's duty run (the bank table), sign-off ``power``
+     - open: 2 banks lose 6.98 uW together, a listed weakness
+   * - C9
+     - The expected power of 82.69 mW, recomputed from the record of release 1.1's power and the bank table.
+     - minor
+     - No change. Each gated bank saves :math:`W (1 - d)(E_f + E_m)` and its gate costs
+       :math:`d E_o + (1 - d) E_c`, at 800 MHz, or 400 MHz for the AXI banks. Over the 109 banks the flops
+       save 8.60 mW and the gates cost 0.14 mW, so the block should draw 91.15 - 8.46 = 82.69 mW. Sign-off of
+       the final layout measured 82.44 mW over the same workload. The registers fell from 9.26 to 2.50 mW and
+       the clock network from 4.22 to 2.50 mW, of which the gates draw 0.16 mW, and logic from 1.24 to 0.94 mW,
+       while the macros stayed at 76.50 mW.
+     - Sign-off ``power`` (goal of at most 82.7 mW)
+     - passed: 82.44 mW

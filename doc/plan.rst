@@ -1177,11 +1177,11 @@ footprint-store macros. A gate on each macro clock, enabled by its access, would
 sign-off figure. That saving is an estimate that rests on the views' clock energy only, since a real SRAM with
 its chip enable low draws far less, and the specification's own macro estimate (1.5 mW or 0.6 mW per macro) is
 added on top of the views in the sign-off figure. Against it stand real costs at the macro pins. The macro
-clock pins are the latest sinks of the gated block's tree (up to 319.4 ps at SS), and a gate adds 28 to 35 ps
-there, which would take the skew to 86 to 93 ps against the 80 ps limit and the insertion delay to 347 to
-354 ps against 350 ps. Hold into the macro inputs at FF has +19.3 ps, and a gate would take 12 to 16 ps of it.
+clock pins are the latest sinks of the gated block's tree (up to 319.5 ps at SS), and a gate adds 28 to 35 ps
+there, which would take the skew to 85 to 92 ps against the 80 ps limit and the insertion delay to 347 to
+354 ps against 350 ps. Hold into the macro inputs at FF has +19.4 ps, and a gate would take 12 to 16 ps of it.
 The enables themselves would be easy, since every macro enable pin comes from a register with at least
-+797 ps of setup at SS. The macro gating is therefore left out of release 1.3, and its estimated saving of up
++782 ps of setup at SS. The macro gating is therefore left out of release 1.3, and its estimated saving of up
 to 30.75 mW by the views is recorded apart from the registers' saving, as an estimate.
 
 Test enable and resets

@@ -33,6 +33,23 @@ frp_1g,setup_slack_ns,0.040083
 frp_1g,synth_cells,50063
 frp_1g,timed_endpoints,42216
 frp_1g,wire_length_um,647843
+frp_cg,bench_lookup_latency_cycles,4
+frp_cg,bench_lookup_rate_pct,100
+frp_cg,bench_replay_latency_cycles,6
+frp_cg,bench_retire_rate_pct,100
+frp_cg,cell_area_um2,6711.61
+frp_cg,core_area_um2,54798.1
+frp_cg,die_area_um2,54798.1
+frp_cg,excepted_endpoints,176
+frp_cg,exceptions,4
+frp_cg,hold_slack_ns,0.006835
+frp_cg,multicycles,3
+frp_cg,period_ns,1.25
+frp_cg,power_mw,82.4423
+frp_cg,setup_slack_ns,0.059741
+frp_cg,synth_cells,38947
+frp_cg,timed_endpoints,42434
+frp_cg,wire_length_um,688060
 frp_eco1,bench_lookup_latency_cycles,4
 frp_eco1,bench_lookup_rate_pct,100
 frp_eco1,bench_replay_latency_cycles,6
