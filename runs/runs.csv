@@ -43,3 +43,7 @@ grade_grid_m7_double,routing with M7 straps doubled (rejected: IR drop 2.13% on 
 grade_signoff_record,sign-off of the grade with --record (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
 grade_signoff_release,sign-off of the grade with --release (pass),40.1,,8.6,3,0,7592,61244,grade_closure.rst
 signoff_release_1_2_clean_checkout,sign-off of releases 1.0 and 1.1 and of the 1 GHz grade from a clean checkout (pass; figures of the grade),40.1,,8.6,3,0,7592,61244,release_1_2.rst
+cg_layout_1_serpentine,final stage (hold cells 10210 from scan links across gated subtrees),42.2,0.0,9.2,,2,7140,57366,cg_first_placement.rst
+cg_layout_2_stitched_by_gate,final stage (hold cells 3118),77.3,0.0,8.7,,0,,,cg_first_placement.rst
+cg_layout_3_rule_applied,final stage and first whole sign-off (own checks could not model an RVT gate),100.1,0.0,9.2,,0,,50083,cg_first_placement.rst
+cg_signoff_record,sign-off of the gated block with --record (pass),59.7,,6.8,7,0,6712,50166,cg_closure.rst
