@@ -86,7 +86,7 @@ gating-check: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)
 	@test -n "$(BANKS)" || (echo "gating check: no gating table, set BANKS"; echo "gating check: FAIL"; exit 1)
 	@python3 scripts/gating_check.py --netlist "$(CHECK_NETLIST)" --banks $(BANKS) --design $(DESIGN_JSON) \
-	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --report $(CHECKS)/gating.rpt
+	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --layout $(CHECK_DEF) --report $(CHECKS)/gating.rpt
 
 # all of them
 # Flat timing across a hierarchy is not among them, because the block is one flat level.

@@ -199,6 +199,25 @@ class Tracer:
         return False
 
 
+def placements(path):
+    """Location in um of every placed component of a DEF, by its name without escapes."""
+    locations = {}
+    units = None
+    with open(path) as text:
+        for line in text:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                locations[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if units is None or not locations:
+        raise ValueError(f"{path} holds no units or no placed component")
+    return locations
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -210,6 +229,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--divider-gate", default="u_clocking.u_axi_gate.u_icg",
                         help="the gate that divides the AXI clock, which is not a bank gate")
+    parser.add_argument("--layout", help="placed DEF of the same netlist, for the distance of each gate to its bank")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -285,6 +305,38 @@ def main():
     lines.append(f"{'total':22}{totals[0]:7}{totals[1]:19}{totals[2]:12}{totals[3]:7}")
     if gated_macro_pins:
         lines.append(f"macro clock pins behind bank gates: {len(gated_macro_pins)}, such as {gated_macro_pins[0]}")
+
+    # gates beside their banks
+    # Each bank gate is set against the mean location of the flops that it clocks directly or through buffers.
+    if args.layout:
+        try:
+            locations = placements(args.layout)
+            distances = []
+            for gate in gates:
+                if gate == args.divider_gate:
+                    continue
+                members = [locations[name] for name, source in flops.items() if source and source[0] == gate]
+                if not members:
+                    faults.append(f"gate {gate} clocks no flop")
+                    continue
+                x = sum(point[0] for point in members) / len(members)
+                y = sum(point[1] for point in members) / len(members)
+                gate_x, gate_y = locations[gate]
+                spread = max(abs(point[0] - x) + abs(point[1] - y) for point in members)
+                distances.append((abs(gate_x - x) + abs(gate_y - y), spread, gate, len(members)))
+        except (OSError, ValueError, KeyError) as error:
+            print("\n".join(lines))
+            print(f"gating check: cannot run: no location in {args.layout} for {error}")
+            print("gating check: FAIL")
+            return 1
+        if distances:
+            distances.sort()
+            middle = distances[len(distances) // 2]
+            worst = distances[-1]
+            lines.append(f"gates to the centre of their flops, Manhattan: median {middle[0]:.1f} um, largest "
+                         f"{worst[0]:.1f} um ({worst[2]}, {worst[3]} flops spread over {worst[1]:.1f} um)")
+            lines.append(f"gates nearer their centre than their farthest flop: "
+                         f"{sum(distance <= spread for distance, spread, _, _ in distances)} of {len(distances)}")
 
     # banks
     owner = {}

@@ -129,9 +129,9 @@ def test_four_state_gate(tmp_path, design, code, message):
 
 
 # register clock gating
-def gating_check(tmp_path, netlist, banks):
+def gating_check(tmp_path, netlist, banks, layout="gating_good.def"):
     return run("make", "--no-print-directory", "gating-check", f"CHECK_NETLIST={CASES / netlist}",
-               f"BANKS={CASES / banks if banks else ''}", f"CHECKS={tmp_path}")
+               f"BANKS={CASES / banks if banks else ''}", f"CHECK_DEF={CASES / layout}", f"CHECKS={tmp_path}")
 
 
 def test_gating_check_passes(tmp_path):
@@ -140,7 +140,15 @@ def test_gating_check_passes(tmp_path):
     rows = {line.split()[0]: line.split()[1:] for line in result.stdout.splitlines() if line.startswith("u_")}
     assert rows["u_replay_buffer"] == ["6", "5", "0", "2"]
     assert rows["u_axi_regs"] == ["3", "2", "3", "1"]
+    assert "gates nearer their centre than their farthest flop: " in result.stdout
     assert result.stdout.endswith("gating check: PASS\n")
+
+
+def test_gating_check_fails_on_an_unplaced_gate(tmp_path):
+    result = gating_check(tmp_path, "gating_good.v", "gating_banks.tsv", layout="gating_gate_unplaced.def")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "cannot run: no location in" in result.stdout
+    assert "gating check: FAIL" in result.stdout
 
 
 @pytest.mark.parametrize("netlist, banks, message", [
