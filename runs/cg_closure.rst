@@ -3,9 +3,10 @@ Gated block: closure and sign-off
 
 The gated block is layout 3 of the run record *Gated block: first layouts and the hold buffers of scan links*,
 with the 109 gates that the rule selects, built again after the fixes below. Its whole sign-off (``signoff run
-signoff/frp_cg.toml --record``, on commit 3c974ea with the figures committed in d00e41a) gave **SIGNOFF PASS**
-with 29 checks passed, and the own checks (``make cg-own-checks``) and the check of its hand-off views (``make
-cg-check-views``) passed on the same layout.
+signoff/frp_cg.toml --record``, on the sources of commit 3c974ea, with the figures committed in d00e41a) gave
+**SIGNOFF PASS** with 29 checks passed, a run with ``--release`` on the same layout gave it with 30, and the own
+checks (``make cg-own-checks``) and the check of its hand-off views (``make cg-check-views``) passed on the same
+layout.
 
 Closure classes
 ---------------
@@ -28,7 +29,9 @@ Planted fault could not apply
 
 Run record
    ``runs/signoff.csv`` had no row for the gated block, so the ``record`` check failed until the run above wrote
-   one with ``--record``. The release run compares with it.
+   one with ``--record``. A run with ``--release`` on the same layout then compared its figures with those rows
+   and gave ``SIGNOFF PASS frp_cg: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the two
+   project rows of ``signoff/pending`` in place.
 
 No timing, skew, drop or routing class needed a fix. Setup is +59.7 ps at SS, worst at ``u_snoop.entry_marker``
 from ``retire_valid``, a port path that the gates do not touch. It was +149.6 ps in release 1.1 and +100.1 ps in
@@ -77,6 +80,41 @@ The views check reads the hand-off files within 2.6 ps of sign-off in setup and 
    func   slow        57.1     60.6     59.7      26.9     25.6     25.6
    shift  fast      5644.2   5646.6   5647.0       7.9      7.6      6.8
    shift  slow      5317.3   5328.5   5326.8      26.9     25.6     25.6
+
+Review draws of mutants
+-----------------------
+
+Sign-off's own draw caught all 30 mutants and all 20 of control. Four review draws on the gated RTL
+(``signoff run signoff/frp_cg.toml --only mutants --seed N``) drew others, and each draw still passed its bars.
+Their survivors, by where they lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Survivor
+     - Logic
+   * - ``--seed 2``
+     - ``'!store_init_busy'`` stuck at 1 in ``u_fp_store.sweep_row_load``
+     - new gate enable
+   * - ``--seed 4``
+     - ``'update_here[b] && !lookup_here[b]'`` inverted in ``u_btb.g_port[0].port_data_load``
+     - new gate enable
+   * - ``--seed 2``
+     - ``u_retire_queue.write_enable`` stuck at 1, a macro clock pin inverted, a reset constant of
+       ``u_capture.filter_pointer``, ``result_match``'s compare stuck at 0
+     - unchanged since release 1.1
+   * - ``--seed 3``
+     - ``append[3]`` stuck at 1 in the snoop table's marker select, ``!cancel`` inverted in ``replay_request``
+     - unchanged since release 1.1 (the select now sits under a gated clock, with the same meaning)
+   * - ``--seed 5``
+     - ``u_capture.filter_used[19]`` stuck at 1, ``!epoch_change`` stuck at 1 in ``write_now``
+     - unchanged since release 1.1
+
+The two survivors in new gate enables stand in ``signoff/pending`` with their reasons. The bench is frozen for
+this release, so neither gets a better test here. In the first, no run of the bench starts an epoch sweep while
+the store's init sweep runs. In the second, the write data that the gate holds may equal the update's in every
+reachable case, which was not proved.
 
 Against release 1.1
 -------------------
@@ -173,6 +211,7 @@ Not run or open
 
 The gating check also sets each bank gate against the mean location of the flops that it clocks. The median gate
 lies 3.9 um from that centre and the farthest 29.1 um (``u_replay_buffer.u_gate_search_copy``, whose 48 flops
-spread over 57.3 um), and 107 of the 109 gates lie nearer the centre than their farthest flop. Two high-duty banks (``values[0]`` of the counters and ``last_region`` of the replay
-unit) lose about 7 uW together on the larger gates that the tree gave them (finding C8). The release run with
-``--release`` is that of the clean checkout of release 1.3.
+spread over 57.3 um), and 107 of the 109 gates lie nearer the centre than their farthest flop.
+
+Two high-duty banks (``values[0]`` of the counters and ``last_region`` of the replay unit) lose about 7 uW
+together on the larger gates that the tree gave them (finding C8).
