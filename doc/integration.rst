@@ -488,3 +488,69 @@ Weaknesses of the grade
 - Hold slack is +9.4 ps at FF in ``func`` and +8.6 ps in ``shift``.
 - The grade uses more LVT and SLVT than release 1.1: 27.5% LVT, 62.1% RVT and 10.4% SLVT of 61,244 cells.
 - The weaknesses listed above for release 1.0 apply to the grade as well.
+
+Gated block (release 1.3)
+-------------------------
+
+Release 1.3 is the 800 MHz block of release 1.1 with clock gates on its register banks, built anew from synthesis
+on and signed off at the same limits, with a power goal of its own (run record *Gated block: closure and
+sign-off*). Its function, ports, pin positions, outline and notch, macro positions, power grid and constraints
+are those of release 1.1, and its abstract has the same pin shapes. ``make cg-views`` writes its views into
+``build/cg/flow/views/`` with the same names as release 1.0's, and ``make cg-check-views`` read them as
+described above: every port is constrained in both modes, and the worst slack at the views is +57.1 ps setup at
+SS and +7.9 ps hold at FF in ``func``, against +59.7 ps and +8.2 ps in sign-off. The differences below are all
+that an integrator of release 1.3 has to take into account.
+
+Clocks
+~~~~~~
+
+The block holds 110 clock gates, ``ICG*`` cells of the kit: the AXI divider's and one for each of 109 register
+banks, 5 of them behind the divider. Every gate's test enable is ``scan_en``, so shift clocks every flop, and
+``scan_en`` must be low in functional operation, as the functional constraints hold it. The Liberty condition
+on the gate's clock arc described under *Known weaknesses* now touches all 110 gates in shift mode, and an
+integrator's timer must remove it for all of them. The tree is built anew and a gate adds a level, so the
+insertion delays are longer than release 1.1's:
+
+.. list-table:: Insertion delay of release 1.3 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Mean
+   * - ``core_clk``
+     - SS
+     - 262.4
+     - 319.5
+     - 276.1
+   * - ``core_clk``
+     - FF
+     - 162.2
+     - 199.5
+     - 170.7
+   * - ``axi_clk``
+     - SS
+     - 273.9
+     - 283.5
+     - 279.8
+   * - ``axi_clk``
+     - FF
+     - 171.1
+     - 175.9
+     - 174.2
+
+The 22 macro clock pins are reached between 271.7 and 319.5 ps at SS and between 168.1 and 199.5 ps at FF, per
+pin in the block's ``macro_clock_arrivals.tsv``. The port budgets are those of release 1.0. The hand-off SDC
+counts them from ``u_replay_buffer.entry_pc[6]$_DFF_P_/CLK`` in ``func`` and ``u_btb.port_data[13]$_DFF_P_/CLK``
+in ``shift``.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Setup at SS is +59.7 ps, against +149.6 ps in release 1.1, worst on the path from ``retire_valid`` into the snoop
+table. Hold at FF is +8.2 ps in ``func`` and +6.8 ps in ``shift``, so a flat run at the core level may read a few
+picoseconds less, as for release 1.0. The block draws 82.44 mW over the workload, against 91.15 mW for release
+1.1, of which 76.50 mW are the macros, an estimate. The drop is 0.92% on VDD and 1.49% on VSS with the
+specification's macro power, so the levels above it have 1.08 and 0.51 points left of the 2% per rail. The
+macro clocks are not gated. The 1 GHz grade of release 1.2 is not gated.

@@ -619,7 +619,9 @@ Scan
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` stand in the RTL with the outputs tied low, and are joined to
 16 chains of muxed-D scan flops after placement. In function ``scan_en`` must be low. The memories are not on the
-chains.
+chains. From release 1.3 the register banks sit behind clock gates, and ``scan_en`` is the test enable of every
+gate, so a high ``scan_en`` clocks every flop at each edge of ``clk``. The gates change no cycle behaviour at the
+ports or in the registers above.
 
 Orders at shared resources
 --------------------------

@@ -4,8 +4,120 @@ Releases
 Each release is a signed-off layout of Lenticular-FRP with its views, constraints and integration notes. Release
 1.0 is the first hand-off. Release 1.1 adds the replay threshold as an engineering change on the routed layout of
 release 1.0, which stays frozen. Release 1.2 adds the 1 GHz grade, a second layout of the function of release
-1.1 at a 1.0 ns core clock. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the
-change and signs off release 1.1, then builds and signs off the grade.
+1.1 at a 1.0 ns core clock. Release 1.3 is a new layout of the 800 MHz block of release 1.1 with clock gates on
+its register banks. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the change and
+signs off release 1.1, then builds and signs off the grade and the gated block.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the register banks of the 800 MHz block functional clock gates, for power (plan, *Clock
+gating*). Its function is that of release 1.1, replay threshold included, with the same 20 macros,
+``REPLAY_ENTRIES`` of 32, outline, pins, grid and constraints. It is a new implementation from synthesis to GDS
+and views, built in ``build/cg`` from the 1.1 sources with the gating patches of ``gating/``, and signed off by
+``signoff/frp_cg.toml``, which includes the locked limits of the gated block. The RTL changed after freeze for
+this item of the specification: 109 instances of ``frp_clock_gate``, one for each bank that the gate rule
+selects, each with ``scan_en`` as its test enable and, where the bank has a reset, the registered reset in its
+enable. The testbench is that of release 1.1, unchanged, and passes on the gated RTL and netlists. The flow
+changed in two places that release 1.0 does not reach: the chains link the flops behind one gate in a row, and
+the macros join only leaves that no gate can stop. Clock gates are kept off RVT. The 1 GHz grade of release 1.2
+is not gated.
+
+Sign-off
+~~~~~~~~
+
+The gated block gave **SIGNOFF PASS** with ``--release``, 30 checks passed, and its own checks and the check of
+its views passed (run record *Gated block: closure and sign-off*). Its limits are those of release 1.0 with the locked
+power bound of 91.0 mW, and the configuration adds the plan's expected power, at most 82.7 mW, as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Check
+   * - Power over the workload
+     - under 91.0 mW, goal 82.7 mW
+     - 82.44 mW, of which 76.50 mW macros (estimate)
+     - sign-off ``power``, ``goals``
+   * - Setup at SS, 5% OCV, 38 ps uncertainty
+     - slack >= 0
+     - +59.7 ps (func), +5.33 ns (shift)
+     - sign-off ``slack``
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +8.2 ps at FF (func), +6.8 ps (shift), +25.6 ps at SS
+     - sign-off ``slack``
+   * - Skew at flops and SRAM clock pins, every sink behind a gate counted
+     - 80 ps
+     - ``core_clk`` 57.0 ps (SS), 37.3 ps (FF), ``axi_clk`` 9.6 ps, 4.9 ps
+     - ``make cg-clock-report``
+   * - Insertion delay at SS
+     - 350 ps core, 420 ps AXI
+     - 319.5 ps, 283.5 ps
+     - ``make cg-clock-report``
+   * - SLVT share of cells, hold buffers
+     - 35%, under 10% of cell area
+     - 2.2%, 2.88%
+     - ``make cg-slvt-share``, ``make cg-hold-area``
+   * - Static IR drop per rail
+     - 2%
+     - VDD 0.92%, VSS 1.49%
+     - sign-off ``ir``
+   * - Outline
+     - 54,800 um2
+     - 54,798 um2, utilization 53.4% over the L
+     - sign-off ``goals``, ``make cg-utilization``
+   * - Lookup and retire rate, lookup latency, region entry to slot 0
+     - 100%, 100%, 4 cycles, 7 cycles
+     - 100%, 100%, 4 cycles, 6 cycles
+     - bench ``+test=workload``
+   * - DRC, LVS, routing
+     - no marker, clean
+     - 0, clean, 0 router violations
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - Coverage, mutants
+     - 90%; 85% and 70% caught
+     - 100% lines and branches; every drawn mutant caught
+     - sign-off ``coverage``, ``mutants``
+   * - Gating, scan shift, four-state, proof
+     - every selected bank gated, every chain, no unknown control output or gate
+     - 8,051 of 9,035 flops behind 109 bank gates; 16 chains of 564 to 565 flops with every functional enable
+       low; none of 110 gates unknown; proved
+     - ``make cg-own-checks``
+
+The gated block has 38,947 cells after synthesis and 50,166 in the final layout, 25.6% LVT, 72.2% RVT and 2.2%
+SLVT. Against release 1.1, the registers draw 2.50 mW instead of 9.26 mW and the clock network 2.50 mW instead
+of 4.22 mW, and the register gates save 8.71 mW in all. The macros are not gated. By the views' clock energy,
+gates on the macro clocks could have removed up to 30.75 mW more, an estimate that rests on the typical-only
+views alone.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make cg-views`` writes the files of release 1.0's list below into ``build/cg/flow/views/``, built from the
+gated layout. ``make cg-check-views`` read them as an integrator does: every port is constrained in both modes,
+and the worst slack is within 2.6 ps of sign-off's in setup and 1.1 ps in hold. The integration notes, section
+*Gated block (release 1.3)*, state what differs for an integrator.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.0 and 1.1 holds for the gated block, whose bench is that of release 1.1.
+Besides that:
+
+- Every power figure that includes the macros is an estimate, and so is the saving that gates on the macro
+  clocks would give. The enable duties that chose the banks come from the workload alone.
+- Two high-duty banks, ``values[0]`` of the counters and ``last_region`` of the replay unit, lose about 7 uW
+  together, because the tree gave their gates larger cells than the rule priced (finding C8 in *Design
+  review*).
+- Hold at FF is +6.8 ps in shift and +8.2 ps in ``func``, thinner than release 1.1's.
+- Review draws of mutants on the gated RTL leave two survivors in new gate enables, which stand in
+  ``signoff/pending``, and eight in logic unchanged since release 1.1 (run record *Gated block: closure and
+  sign-off*). The bench is frozen, so none got a better test.
+- Each gate's place beside its bank is measured against the mean location of its flops (median 3.9 um,
+  largest 29.1 um), with no limit of the specification to hold it to.
 
 Release 1.2
 -----------
@@ -228,6 +340,11 @@ full size, with its views, constraints and integration notes. The release commit
 annotated tag ``v1.0``. Every file of the release is built from it by ``make signoff``, and nothing generated is
 committed. The three commits after it add only the record of its clean-checkout run, this commit's name and a
 citation fix, and release 1.1 follows them.
+
+The RTL was frozen at commit d196d97 (run record *RTL freeze*) and changed once after freeze, in the clocking
+unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
+*Design review*). The outline did not change: 52% utilization at the frozen netlist gave a 234.09 um x 234.09 um
+bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in the plan's section *Outline*.
 
 Sign-off
 ~~~~~~~~

@@ -1,76 +1,73 @@
 # Lenticular-FRP
 
-Lenticular-FRP is the branch-footprint replay prefetcher and level-2 BTB of a server core's front end. It
-records the retired taken branches of each 4 KB code region as a compact footprint, replays the footprint into
-a small associative buffer when fetch enters the region again, and answers one 32-byte fetch block a cycle from
-a 2,048-entry BTB and that buffer together. The block is built flat in ASAP7 at 800 MHz, and in a 1 GHz grade
-for the faster core bin, with 20 SRAM macros and about 50,000 standard cells, inside an L-shaped outline that
-leaves the north-west corner to the instruction TLB and L1-I tags.
+Lenticular-FRP is the branch-footprint replay prefetcher and level-2 BTB of a server core's front end. It records
+the retired taken branches of each 4 KB code region as a compact footprint, replays the footprint into a small
+associative buffer when fetch enters the region again, and answers one 32-byte fetch block a cycle from a
+2,048-entry BTB and that buffer together. The block is built flat in ASAP7 at 800 MHz, and in a 1 GHz grade for
+the faster core bin, with 20 SRAM macros and about 50,000 standard cells, inside an L-shaped outline that leaves
+the north-west corner to the instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.0 is commit e205ebe, tagged `v1.0`. Release 1.1 adds a
-replay threshold in `CTRL` bits 3:2 as an engineering change on the routed 1.0 layout: its RTL, testbench and
-model changes are patches in `eco/eco1`, its layout is the script `flow/eco1.tcl` on the frozen 1.0 database,
-and its commit is 05b3555, tagged `v1.1`. Release 1.2 adds the 1 GHz grade: the function of release 1.1 built
-anew from synthesis to GDS at a 1.0 ns core clock, in `build/1g`, with its own constraints (`constraints/1g`),
-settings (`grade/1g`) and sign-off configuration (`signoff/frp_1g.toml`); its commit is 222f593, tagged
-`v1.2`.
-`doc/release.rst` gives what each release contains and what rests on estimates. `make signoff` from a clean
-checkout rebuilds release 1.0 to GDS and its views and gives **SIGNOFF PASS**, applies the change and gives
-**SIGNOFF PASS** for it with `--release`, then builds the grade and gives **SIGNOFF PASS** for it with
-`--release`, and every own check and the check of the hand-off views pass on all three layouts
-(`runs/release_1_2.rst`, 61 min 27 s from a clean checkout of 222f593). No sign-off item is open:
-`signoff/pending` is empty. The known weaknesses, among them one open survivor of a review draw of mutants, are
-listed below.
-
-The RTL was frozen at commit d196d97 (`runs/rtl_freeze.rst`), and changed once after freeze, in the clocking
-unit, so that the AXI clock divider has a known phase after a reset asserted from power-up (finding R1 in
-`doc/design_review.rst`). The outline did not change: 52% utilization at the frozen netlist gave a
-234.09 um x 234.09 um bounding box (54,798 um2) with a 78.03 um notch, an L of 48,709 um2, derived in
-`doc/plan.rst`.
+**Releases 1.0 to 1.3 are signed off.** Release 1.0 (commit e205ebe, tag `v1.0`) is the first hand-off. Release
+1.1 (05b3555, `v1.1`) adds a replay threshold as an engineering change on the routed 1.0 layout (`eco/eco1`,
+`flow/eco1.tcl`). Release 1.2 (222f593, `v1.2`) adds the 1 GHz grade, built anew at a 1.0 ns core clock in
+`build/1g` (`grade/`, `constraints/1g`, `signoff/frp_1g.toml`). Release 1.3 (tag `v1.3`) is the 800 MHz block of
+release 1.1 built anew with clock gates on its register banks, in `build/cg` (`gating/`, `signoff/frp_cg.toml`).
+The 1 GHz grade is not gated. `make signoff` from a clean checkout rebuilds all four layouts to GDS and views and
+gives **SIGNOFF PASS** for each, the last three with `--release`, and every own check and the check of the
+hand-off views pass on each. No sign-off item is open. `signoff/pending` holds two project rows, the survivors of
+review draws of mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history
+and contents of each release and what rests on estimates.
 
 ## Targets and results
 
-Release 1.0 figures come from the recorded whole sign-off and the own checks on the final layout of the rebuild
-after the reset change, at commit e205ebe (`runs/reset_phase_closure.rst`, `runs/signoff.csv` rows `frp`).
-Release 1.1 figures come from the recorded sign-off of the change and the own checks on its layout, which the
-clean checkout of commit 05b3555, tagged `v1.1`, repeated (`runs/eco1_replay_threshold.rst`,
-`runs/release_1_1.rst`, `runs/signoff.csv` rows `frp_eco1`). The 1 GHz grade's figures come from its recorded
-sign-off with `--release`, its own checks and its views check (`runs/grade_closure.rst`, `runs/signoff.csv` rows
-`frp_1g`), repeated by the clean checkout of release 1.2 (`runs/release_1_2.rst`). Where one figure stands for
-1.0 and 1.1, both releases measured it. Timing and power figures through the macros rest on their typical-only
-views and are estimates.
+Each column comes from its release's recorded sign-off and own checks, which its clean checkout repeated: release
+1.0 from `runs/reset_phase_closure.rst` (commit e205ebe), release 1.1 from `runs/eco1_replay_threshold.rst`
+(05b3555), the grade from `runs/grade_closure.rst` (222f593) and release 1.3 from `runs/cg_closure.rst` (commit
+3c974ea, figures in `runs/signoff.csv` rows `frp_cg`). Timing and power figures through the macros rest on their
+typical-only views and are estimates.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | 1 GHz grade (release 1.2) | Check |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | sign-off `sdc`, `clocks` |
-| Port budgets | as specified; grade 0.8 times, the same share of the cycle | met | met | met | sign-off `slack`, `constrained` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps (func), +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.6 ps at FF (both modes), +28.0 ps at SS | +8.8 ps at FF, +28.2 ps at SS | +9.4 ps at FF (func), +8.6 ps (shift), +27.4 ps at SS | sign-off `slack` |
-| Skew at flops and SRAM clock pins, each domain | 80 ps | core_clk 36.2 ps (SS), 34.8 ps (FF); axi_clk 6.8 ps, 5.7 ps | same | core_clk 41.1 ps, 33.1 ps; axi_clk 10.6 ps, 7.0 ps | `make clock-report` |
-| Insertion delay | 350 ps core, 420 ps AXI | 250.1 ps, 222.1 ps | same | 262.2 ps, 236.5 ps | `make clock-report` |
-| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | `make hold-area` |
-| Static IR drop per rail | 2% (grade: macro power 1.25 times) | VDD 1.16%, VSS 1.59% | same | VDD 1.17%, VSS 1.90% | sign-off `ir` |
-| Power over the workload | (recorded) | 91.2 mW | 91.2 mW | 113.5 mW | sign-off `power` |
-| Outline | 54,800 um2 (locked at RTL freeze) | 54,798 um2 (234.09 um box) | same | same | sign-off `goals` |
-| Starting utilization | 52% | 51.8% at the floorplan, 54.9% final over the L | 55.0% final | 51.9%, 55.2% final | `make check-floorplan`, `make utilization` |
-| Lookup rate, retire rate | 100 per 100 cycles | 100, 100 | 100, 100 | 100, 100 | bench `+test=workload` |
-| Lookup latency | at most 4 cycles | 4 | 4 | 4 | bench `+test=workload` |
-| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | bench `+test=workload` |
-| Cells | about 50,000 | 49,589 after synthesis, 60,078 placed | 49,059 after synthesis, 60,097 placed | 50,063 after synthesis, 61,244 placed | sign-off `size`, `placement` |
-| Change to the frozen layout (goals of the change) | 0 moved; at most 28 added, 9 resized, 60 nets rerouted | | 0 moved, 19 added, 0 resized, 42 nets rerouted | | sign-off `frozen`, `goals` |
-| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 router violations | same | same | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% caught | 100% lines and branches; 30 of 30 and 20 of 20 | same | same (the RTL of 1.1) | sign-off `coverage`, `mutants` |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown, from time zero and from resets high first | same, 9,035 flops | same, 9,035 flops | `make scan-shift`, `make four-state` |
-| Hand-off views | read standalone by an integrator's timer | every port constrained in both modes, worst slack within 0.9 ps of sign-off's | every port constrained in both modes | every port constrained in both modes, worst slack within 0.5 ps of sign-off's in func, 13.3 ps in shift setup | `make check-views` (`runs/handoff_views.rst`) |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | Check |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | 800 MHz | sign-off `sdc`, `clocks` |
+| Port budgets | as specified; grade 0.8 times | met | met | met | met | sign-off `slack`, `constrained` |
+| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps, +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | +59.7 ps, +5.3 ns | sign-off `slack` |
+| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +8.6, +8.6, +28.0 ps | +8.8, +9.0, +28.2 ps | +9.4, +8.6, +27.4 ps | +8.2, +6.8, +25.6 ps | sign-off `slack` |
+| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 36.2, 6.8 ps | same | 41.1, 10.6 ps | 57.0, 9.6 ps (gated sinks counted) | `make clock-report` |
+| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 250.1, 222.1 ps | same | 262.2, 236.5 ps | 319.5, 283.5 ps | `make clock-report` |
+| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | 2.2% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | 2.88% | `make hold-area` |
+| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 1.16%, 1.59% | same | 1.17%, 1.90% | 0.92%, 1.49% | sign-off `ir` |
+| Power over the workload (macros estimated) | 1.3: under 91.0 mW, goal 82.7 mW | 91.2 mW | 91.15 mW | 113.5 mW | 82.44 mW | sign-off `power`, `goals` |
+| Register and clock-tree power | | | 9.26, 4.22 mW | | 2.50, 2.50 mW | sign-off `power` |
+| Flops behind bank clock gates | the plan's gate rule | none | none | none | 8,051 of 9,035 (109 gates) | `make cg-gating-check` |
+| Outline | 54,800 um2 | 54,798 um2 | same | same | same | sign-off `goals` |
+| Utilization, floorplan and final | 52% | 51.8%, 54.9% | 55.0% final | 51.9%, 55.2% | 50.1%, 53.4% | `make check-floorplan`, `make utilization` |
+| Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | same | same | same | bench `+test=workload` |
+| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | 6 | bench `+test=workload` |
+| Cells after synthesis, placed | about 50,000 | 49,589, 60,078 | 49,059, 60,097 | 50,063, 61,244 | 38,947, 50,166 | sign-off `size`, `placement` |
+| Change to the frozen layout | 0 moved; at most 28 added, 9 resized, 60 nets | | 0, 19, 0, 42 | | | sign-off `frozen`, `goals` |
+| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | same | same | same | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | same | same (RTL of 1.1) | 100%; all drawn caught | sign-off `coverage`, `mutants` |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | same | same | same, with every functional gate enable low; no gate unknown | `make scan-shift`, `make four-state` |
+| Hand-off views | read standalone by an integrator's timer | within 0.9 ps of sign-off | every port constrained | within 0.5 ps (func) | within 2.6 ps setup, 1.1 ps hold | `make check-views` |
 
-The multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by
-the testbench.
+The gated block has fewer cells than release 1.1 because its gates replace about 7,300 hold multiplexers. The
+multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by the
+testbench.
 
 ## Known weaknesses
 
+- Release 1.3: two high-duty banks, `values[0]` of the counters and `last_region` of the replay unit, lose about 7
+  uW together on the larger gates that the tree gave them (finding C8 in `doc/design_review.rst`).
+- Release 1.3: hold at FF is +6.8 ps in shift and +8.2 ps in func, and setup at SS +59.7 ps, against +149.6 ps in
+  release 1.1. The macro clocks are not gated. By the views, gates there could remove up to 30.75 mW more, an
+  estimate that rests on the typical-only macro views (plan, section *Clock gating*).
+- Release 1.3: the gate rule and the expected power rest on enable duties from the workload run alone.
+- Release 1.3: review draws of mutants (`--seed 2` to `--seed 5`) leave two survivors in new gate enables, listed
+  in `signoff/pending` (the sweep row's and the BTB write data's), and eight in logic unchanged since release 1.1
+  (`runs/cg_closure.rst`). The bench is frozen, so none got a better test.
 - 1 GHz grade: the VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above the block. The south band
   below the lowest VSS bump row reads 9 to 13 mV. Doubling the M7 straps made it worse (2.13%), so the grid of
   release 1.0 stays (`runs/grade_closure.rst`).
@@ -81,10 +78,10 @@ the testbench.
 - 1 GHz grade: its RTL is that of release 1.1, so the bench weaknesses listed for 1.1 below apply to it as well.
   The bench is frozen for the grade.
 
-- The fakeram Liberty views state no internal clock delay, so the skew figure counts zero for the macros'
-  own clock paths. Every timing figure through a macro rests on its typical-only view.
-- The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT
-  and SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
+- The fakeram Liberty views state no internal clock delay, so the skew figure counts zero for the macros' own
+  clock paths. Every timing figure through a macro rests on its typical-only view.
+- The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT and
+  SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
 - In shift mode an OpenSTA timer passes no rising edge through the kit's clock gate while `scan_en` is high,
   because of a condition on the gate's clock arc in the kit's Liberty. Sign-off removes it, and so must an
   integrator's timer (`doc/integration.rst`).
@@ -95,14 +92,14 @@ the testbench.
 - The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
   and the macro grids' vias were checked only in those windows.
 - M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
-- Release 1.1: sign-off's own mutant draw misses the compare and the threshold registers; review draws
-  (`--seed 3`, `--seed 5`) reached them and were caught. Review draws `--seed 2` to `--seed 5` also found
-  survivors in logic unchanged since 1.0, which the 1.1 bench now catches but for eight: four that change no
-  output, three out of reach of a short run, and one open (an epoch change in the merge cycle of a close,
-  which the specification gives no latency to aim at). The 1.0 bench, which is frozen, has those survivors.
-- Release 1.1: the random runs check every prediction they see but do not require replays to happen (a design
-  that never replays passes them), so the replay path rests on the directed runs. The threshold is written
-  around a tag check only with the store port free, and no random traffic runs with a threshold other than 0.
+- Release 1.1: sign-off's own mutant draw misses the compare and the threshold registers; review draws (`--seed
+  3`, `--seed 5`) reached them and were caught. Review draws `--seed 2` to `--seed 5` also found survivors in
+  logic unchanged since 1.0, which the 1.1 bench now catches but for eight: four that change no output, three out
+  of reach of a short run, and one open (an epoch change in the merge cycle of a close, which the specification
+  gives no latency to aim at). The 1.0 bench, which is frozen, has those survivors.
+- Release 1.1: the random runs check every prediction they see but do not require replays to happen (a design that
+  never replays passes them), so the replay path rests on the directed runs. The threshold is written around a tag
+  check only with the store port free, and no random traffic runs with a threshold other than 0.
 - Release 1.1: a footprint whose confidence is below the threshold is never replayed, so it stays in the store
   until a snoop, an epoch change or another region's close replaces it (finding E6 in `doc/design_review.rst`).
 - Layout repair moves most logic to RVT (about 71% of cells), where the plan expected LVT first. No target is
@@ -114,28 +111,33 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants, the reference
-model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof
-of the placed netlist against the RTL, the proof of the clocking unit's rules (`make proof`), the early
-sign-off on the placed DEF and the floorplan check. For the engineering change it applies the patches to a copy
-and runs the change's lock, design, bench, coverage and mutants, and the patched model's tests. For the 1 GHz
-grade, whose RTL is that of the change, it runs the lock and design checks, the grade's flow through placement,
-the equivalence proof of its placed netlist, its early sign-off and its floorplan check. From an empty build
-folder and an empty `HOME`, CI took 9 min 40 s on commit 70d36d6 (`runs/release_1_2.rst`). `make signoff`
-rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
-(`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make
-check-views`), and then does the same for the change on top of it and for the 1 GHz grade. Any target runs on
-the change as `make eco-TARGET` (for example `make eco-views`) and on the grade as `make grade-TARGET` (for
-example `make grade-place`); `make grade-first-paths` and `make grade-paths-STAGE` sort the grade's worst paths
-by cause. `make picture` draws the layout picture above from the final
-layout of release 1.0, `make eco-cells-picture` rings the change's cells (`runs/images/eco1_cells.png`), and
-`make grade-picture` draws the grade's routed layout (`runs/images/1g_layout.png`).
+It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants, the
+reference model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of
+the placed netlist against the RTL, the proof of the clocking unit's rules (`make proof`), the early sign-off on
+the placed DEF and the floorplan check. For the engineering change it applies the patches to a copy and runs the
+change's lock, design, bench, coverage and mutants, and the patched model's tests. For the 1 GHz grade, whose RTL
+is that of the change, it runs the lock and design checks, the grade's flow through placement, the equivalence
+proof of its placed netlist, its early sign-off and its floorplan check. For the gated block, whose RTL differs,
+it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. From an empty build
+folder and an empty `HOME`, CI took 15 min 17 s on commit d00e41a. `make signoff` rebuilds every stage to GDS and
+the hand-off views (`make views`) and runs the whole sign-off, the own checks (`make own-checks`; `make
+own-checks-help` lists them) and the check of the hand-off views (`make check-views`), and then does the same for
+the change on top of it, for the 1 GHz grade and for the gated block. Any target runs on the change as `make
+eco-TARGET` (for example `make eco-views`) and on the grade as `make grade-TARGET` (for example `make
+grade-place`); `make grade-first-paths` and `make grade-paths-STAGE` sort the grade's worst paths by cause. `make
+picture` draws the layout picture above from the final layout of release 1.0, `make eco-cells-picture` rings the
+change's cells (`runs/images/eco1_cells.png`), and `make grade-picture` draws the grade's routed layout
+(`runs/images/1g_layout.png`). Any target runs on the gated block as `make cg-TARGET`, `make cg-gates-picture`
+rings its clock gates on its routed layout (`runs/images/cg_layout.png`), `make bank-table` measures the enable
+duty of every register bank and applies the gate rule (`gating/banks.tsv`), `make gate-rule` gives the energies
+behind the rule, and `make power-breakdown` (or `make cg-power-breakdown`) takes a sign-off run's power apart by
+group and unit.
 
-The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each
-step. The ASAP7 kit is read where it is installed (`$FLOW_HOME/platforms/asap7`). `build/` holds every
-generated file and is not committed.
+The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The ASAP7
+kit is read where it is installed (`$FLOW_HOME/platforms/asap7`). `build/` holds every generated file and is not
+committed.
 
 ## Layout of the repository
 
@@ -149,6 +151,7 @@ generated file and is not committed.
 | `tests/` | Tests of the model and of the own checks, with their inputs in `tests/cases` |
 | `constraints/` | SDC for the functional and the shift mode; `constraints/1g` for the 1 GHz grade |
 | `grade/` | Speed grades: the build targets, and each grade's design file and flow settings |
+| `gating/` | Register clock gating: the RTL patches, the bank table, the design file, flow settings and build targets |
 | `flow/` | Layout stages, from floorplan to final views, and the script of each engineering change |
 | `scripts/` | Own checks, floorplan check, check of the hand-off views, GDS merge and picture |
 | `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
