@@ -23,6 +23,12 @@ changed in two places that release 1.0 does not reach: the chains link the flops
 the macros join only leaves that no gate can stop. Clock gates are kept off RVT. The 1 GHz grade of release 1.2
 is not gated.
 
+The release commit is 9d9b1eb, which carries the annotated tag ``v1.3``. ``make signoff`` in a clean checkout of
+that commit signed off release 1.0, release 1.1, the grade and the gated block, the last three with
+``--release``, and passed the own checks and the views check of each, in 94 min 23 s (run record *Release 1.3
+from a clean checkout*). Releases 1.0, 1.1 and 1.2 come out of the same checkout unchanged, and the gated block's
+final DEF is that of its closure in the working tree.
+
 Sign-off
 ~~~~~~~~
 

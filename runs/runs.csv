@@ -48,3 +48,4 @@ cg_layout_2_stitched_by_gate,final stage (hold cells 3118),77.3,0.0,8.7,,0,,,cg_
 cg_layout_3_rule_applied,final stage and first whole sign-off (own checks could not model an RVT gate),100.1,0.0,9.2,,0,,50083,cg_first_placement.rst
 cg_signoff_record,sign-off of the gated block with --record (pass),59.7,,6.8,7,0,6712,50166,cg_closure.rst
 cg_signoff_release,sign-off of the gated block with --release (pass),59.7,,6.8,7,0,6712,50166,cg_closure.rst
+signoff_release_1_3_clean_checkout,sign-off of releases 1.0 to 1.3 from a clean checkout (pass; figures of the gated block),59.7,,6.8,7,0,6712,50166,release_1_3.rst

@@ -12,13 +12,14 @@ the north-west corner to the instruction TLB and L1-I tags.
 **Releases 1.0 to 1.3 are signed off.** Release 1.0 (commit e205ebe, tag `v1.0`) is the first hand-off. Release
 1.1 (05b3555, `v1.1`) adds a replay threshold as an engineering change on the routed 1.0 layout (`eco/eco1`,
 `flow/eco1.tcl`). Release 1.2 (222f593, `v1.2`) adds the 1 GHz grade, built anew at a 1.0 ns core clock in
-`build/1g` (`grade/`, `constraints/1g`, `signoff/frp_1g.toml`). Release 1.3 (tag `v1.3`) is the 800 MHz block of
-release 1.1 built anew with clock gates on its register banks, in `build/cg` (`gating/`, `signoff/frp_cg.toml`).
-The 1 GHz grade is not gated. `make signoff` from a clean checkout rebuilds all four layouts to GDS and views and
-gives **SIGNOFF PASS** for each, the last three with `--release`, and every own check and the check of the
-hand-off views pass on each. No sign-off item is open. `signoff/pending` holds two project rows, the survivors of
-review draws of mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history
-and contents of each release and what rests on estimates.
+`build/1g` (`grade/`, `constraints/1g`, `signoff/frp_1g.toml`). Release 1.3 (9d9b1eb, `v1.3`) is the 800 MHz block
+of release 1.1 built anew with clock gates on its register banks, in `build/cg` (`gating/`,
+`signoff/frp_cg.toml`). The 1 GHz grade is not gated. `make signoff` from a clean checkout rebuilds all four
+layouts to GDS and views and gives **SIGNOFF PASS** for each, the last three with `--release`, and every own check
+and the check of the hand-off views pass on each (`runs/release_1_3.rst`, 94 min 23 s from a clean checkout of
+9d9b1eb). No sign-off item is open. `signoff/pending` holds two project rows, the survivors of review draws of
+mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history and contents of
+each release and what rests on estimates.
 
 ## Targets and results
 
@@ -120,19 +121,19 @@ change's lock, design, bench, coverage and mutants, and the patched model's test
 is that of the change, it runs the lock and design checks, the grade's flow through placement, the equivalence
 proof of its placed netlist, its early sign-off and its floorplan check. For the gated block, whose RTL differs,
 it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. From an empty build
-folder and an empty `HOME`, CI took 15 min 17 s on commit d00e41a. `make signoff` rebuilds every stage to GDS and
-the hand-off views (`make views`) and runs the whole sign-off, the own checks (`make own-checks`; `make
-own-checks-help` lists them) and the check of the hand-off views (`make check-views`), and then does the same for
-the change on top of it, for the 1 GHz grade and for the gated block. Any target runs on the change as `make
-eco-TARGET` (for example `make eco-views`) and on the grade as `make grade-TARGET` (for example `make
-grade-place`); `make grade-first-paths` and `make grade-paths-STAGE` sort the grade's worst paths by cause. `make
-picture` draws the layout picture above from the final layout of release 1.0, `make eco-cells-picture` rings the
-change's cells (`runs/images/eco1_cells.png`), and `make grade-picture` draws the grade's routed layout
-(`runs/images/1g_layout.png`). Any target runs on the gated block as `make cg-TARGET`, `make cg-gates-picture`
-rings its clock gates on its routed layout (`runs/images/cg_layout.png`), `make bank-table` measures the enable
-duty of every register bank and applies the gate rule (`gating/banks.tsv`), `make gate-rule` gives the energies
-behind the rule, and `make power-breakdown` (or `make cg-power-breakdown`) takes a sign-off run's power apart by
-group and unit.
+folder and an empty `HOME`, CI took 15 min 17 s on commit d00e41a (`runs/release_1_3.rst`). `make signoff`
+rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
+(`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make check-views`),
+and then does the same for the change on top of it, for the 1 GHz grade and for the gated block. Any target runs
+on the change as `make eco-TARGET` (for example `make eco-views`) and on the grade as `make grade-TARGET` (for
+example `make grade-place`); `make grade-first-paths` and `make grade-paths-STAGE` sort the grade's worst paths by
+cause. `make picture` draws the layout picture above from the final layout of release 1.0, `make
+eco-cells-picture` rings the change's cells (`runs/images/eco1_cells.png`), and `make grade-picture` draws the
+grade's routed layout (`runs/images/1g_layout.png`). Any target runs on the gated block as `make cg-TARGET`, `make
+cg-gates-picture` rings its clock gates on its routed layout (`runs/images/cg_layout.png`), `make bank-table`
+measures the enable duty of every register bank and applies the gate rule (`gating/banks.tsv`), `make gate-rule`
+gives the energies behind the rule, and `make power-breakdown` (or `make cg-power-breakdown`) takes a sign-off
+run's power apart by group and unit.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The ASAP7
