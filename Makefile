@@ -71,7 +71,7 @@ $(B)/5_grid.odb: $(B)/4_taps.odb $(SETUP) $(call stamp,flow/power.tcl)
 $(B)/6_scan.odb: $(B)/5_grid.odb $(SETUP) $(call stamp,flow/scan.tcl)
 	$(call run_stage,$<,flow/scan.tcl)
 
-$(PLACED).odb: $(B)/6_scan.odb $(SETUP) $(call stamp,flow/place.tcl flow/stitch.tcl)
+$(PLACED).odb: $(B)/6_scan.odb $(SETUP) $(call stamp,flow/place.tcl flow/stitch.tcl flow/spares.tcl)
 	$(call run_stage,$<,flow/place.tcl)
 
 $(B)/8_cts.odb: $(PLACED).odb $(SETUP) $(call stamp,flow/cts.tcl flow/reports.tcl)
@@ -88,6 +88,7 @@ endif
 include eco/eco.mk
 include grade/grade.mk
 include gating/gating.mk
+include spares/spares.mk
 
 $(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/final.tcl)

@@ -1233,3 +1233,132 @@ The macros, leakage and logic are taken as unchanged. The expected power over th
 91.15 - 8.46 = 82.69 mW, and ``signoff/frp_cg.toml`` holds it as a goal of at most 82.7 mW on ``power_mw``.
 The locked limit of 91.0 mW is a floor below release 1.1's figure. The derivation leaves out the hold buffers
 and any change in the tree's own buffers, and every figure that includes the macros is an estimate.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 gives the gated 800 MHz block spare cells in its base layers, so that a functional fix after
+tape-out changes only a few metal and via masks. Release 1.1 was a layout change, but it added 19 cells and so
+changed the base layers. The block with spares has the function, RTL, constraints, outline, macros, pins, grid
+and gate plan of release 1.3, and is a new implementation from synthesis to the hand-off views in ``build/sp``.
+Its flow settings are ``spares/config.mk``, which include those of the gated block, and its sign-off
+configuration is ``signoff/frp_sp.toml``. ``make sp-TARGET`` runs any target on it.
+
+Contents of an island
+~~~~~~~~~~~~~~~~~~~~~
+
+Spares stand in islands, each with the cells below and one ``TIELOx1`` that holds all their inputs. The cells
+are LVT, as the logic and the flops are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - ``INVx2``
+     - 2
+     - polarity, a second stage of drive
+   * - buf
+     - ``BUFx2``
+     - 1
+     - a long wire, a slew repair
+   * - nand2
+     - ``NAND2x1``
+     - 2
+     - enables, qualifiers
+   * - nor2
+     - ``NOR2x1``
+     - 2
+     - enables, qualifiers
+   * - aoi21
+     - ``AOI21x1``
+     - 1
+     - a gated term in one stage
+   * - oai21
+     - ``OAI21x1``
+     - 1
+     - a gated term in one stage
+   * - xor2
+     - ``XOR2x1``
+     - 1
+     - compares, polarity by a control bit
+   * - hold
+     - ``HB1xp67``
+     - 1
+     - a hold repair at FF
+   * - flop
+     - ``SDFHx1``
+     - 1
+     - a new state bit
+
+The mix covers the two changes that the block has seen. Release 1.1's change placed 19 cells: two enabled
+flops (each a flop with an ``OAI22`` load multiplexer and an inverter), a ``NAND2``, a ``NOR2``, an ``AO21``, two
+``AND2``, a ``MAJI`` for the 2-bit threshold compare, two ``BUFx2`` and four hold cells. Mapped onto island kinds
+it takes two flops, about ten gates (an ``OAI22`` as two ``NOR2`` and a ``NAND2``, an ``AND2`` or an ``AO21`` as a
+gate and an inverter, the compare as an ``AOI21`` and an ``OAI21``), two buffers and four hold cells, so it fits
+in the islands within reach of the AXI registers and the replay unit, two or three of them. Release 1.4's
+change is a term on the footprint store's tag check: the valid bit that the close sees is
+``valid & !(close & confidence < threshold)``, one ``AOI21`` with up to two inverters, since the replay unit
+already forms ``confidence >= threshold`` from the same register bits.
+
+A spare flop is a scan flop on the free-running core clock, with D tied low and SE on ``scan_en``. It is stitched
+into a scan chain with the other flops of its area, so an ECO that uses one rewires only D and QN and keeps its
+clock and its chain. It sits on an ungated leaf, so a change may load it in any cycle, and a change in the AXI
+domain or behind a bank gate takes its enable into D instead. The flops are left free for the tree builder, and
+the gates and tie nets are kept from repair.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+A change routed to an island and back crosses two wires of up to the island distance :math:`L`. An ``INVx2``
+at SS takes 2.54 ps a fF, and a route on M2 and M3 has about 0.17 fF and 41 ohm a um, so each wire adds
+
+.. math::
+
+   t(L) = 2.54 \cdot 0.17 \, L + \tfrac{1}{2} \cdot 0.041 \cdot 0.17 \, L^2 \ \text{ps}
+
+Holding each wire to 15 ps keeps both within half of the gated block's +59.7 ps setup margin at SS, and gives
+:math:`L` = 28 um. No logic cell may lie further than 28 um, Manhattan, from the nearest spare of each kind.
+
+The islands stand on a 24 um grid over the logic as global placement leaves it, which puts every cell within
+24 um of its tile's centre and leaves 4 um for legalization. A tile whose centre falls on a macro or its halo
+takes its island at the centre of its logic instead, and any cell still beyond 24 um gets an island of its own.
+A tile with more than 1.5 times the median count of cells gets two islands, at the centres of its diagonal
+quarters, because a dense tile holds the long cones that most changes touch. On release 1.3's placement the
+rule finds 74 tiles with logic, a median of 358 cells a tile, and 101 islands, so about 1,200 spares, 2.4% of
+the placed cells (``scripts/spare_power.py``). That is near the usual one to three per cent, and each island
+holds enough for a change of ten to fifteen gates, as release 1.1's was.
+
+Wiring
+~~~~~~
+
+``flow/spares.tcl`` inserts the islands after global placement, ahead of scan stitching, port buffering and
+repair, and detailed placement then legalizes them with the rest. Every gate input is tied to its island's
+tie cell and every gate output is left open. The gates, tie cells and tie nets are dont_touch.
+
+The spares change little else. Their inputs are constant, so no path starts at a gate, and each spare flop
+starts and ends one scan link. Equivalence compares the registers of the RTL, and a spare flop has no
+functional load. Layout versus schematic sees them as cells of the netlist. They take about 1.4% of the cell
+area, so utilization rises from 53.4% to about 54%. The own spare check measures the distances on every layout.
+
+Layers
+~~~~~~
+
+A metal-only change may alter M1, V1, M2, V2 and M3. A route over 28 um needs one horizontal and one vertical
+layer besides the cells' M1 pins, and on the gated block M2 and M3 are the least used signal layers (12% and 26%
+of their global-route capacity), so the change finds free tracks without the upper layers. V3 and every layer
+above it, the power grid and the clock trunks included, stay as the base has them. A net that the change
+rewires must therefore have no wire above M3 in the base, and the change's stage checks that.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Release 1.3 draws 82.44 mW over the workload. With 101 islands the spares add 0.7 uW of leakage at the typical
+corner, 135.8 uW of clock power in the 101 spare flops (1.34 uW each) and 27.9 uW for their share of the clock
+tree at release 1.3's 0.276 uW a sink, 0.164 mW in all (``scripts/spare_power.py`` on release 1.3's placement and
+the typical Liberty). The expected power is 82.60 mW, and ``signoff/frp_sp.toml`` holds it as a goal of at most
+82.7 mW on ``power_mw``. The 0.1 mW above the figure is for the new placement and tree. Every figure that
+includes the macros is an estimate.

@@ -4,6 +4,10 @@ source flow/setup.tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  source flow/spares.tcl
+}
+
 source flow/stitch.tcl
 
 # port buffers
