@@ -88,6 +88,24 @@ gating-check: $(CHECK_NETLIST)
 	@python3 scripts/gating_check.py --netlist "$(CHECK_NETLIST)" --banks $(BANKS) --design $(DESIGN_JSON) \
 	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --layout $(CHECK_DEF) --report $(CHECKS)/gating.rpt
 
+# spare cells
+# Only a block with spare islands sets SPARE_DISTANCE, the reach from every logic cell to a spare of each kind.
+spare-check:
+	@mkdir -p $(CHECKS)
+	@test -n "$(SPARE_DISTANCE)" || (echo "spare check: no distance, set SPARE_DISTANCE"; echo "spare check: FAIL"; exit 1)
+	@python3 scripts/spare_check.py --def "$(CHECK_DEF)" --lef $(TECH_LEF) $(CELL_LEFS) --limit-um $(SPARE_DISTANCE) \
+	  --report $(CHECKS)/spare_check.rpt
+
+# masks of a metal-only change
+# The two GDS files are compared flattened, layer by layer, and only the layers in ECO_LAYERS may differ.
+MASK_UNSET = $(foreach name,MASK_BEFORE MASK_AFTER ECO_LAYERS,$(if $($(name)),,$(name)))
+
+mask-compare:
+	@mkdir -p $(CHECKS)
+	@test -z "$(strip $(MASK_UNSET))" || (echo "mask compare: set $(strip $(MASK_UNSET))"; echo "mask compare: FAIL"; exit 1)
+	@python3 scripts/gds_masks.py --before "$(MASK_BEFORE)" --after "$(MASK_AFTER)" --allowed $(ECO_LAYERS) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(CHECKS)/masks.rpt
+
 # all of them
 # Flat timing across a hierarchy is not among them, because the block is one flat level.
 OWN_CHECKS = clock-report hold-area slvt-share utilization scan-shift four-state proof $(if $(BANKS),gating-check) \
@@ -114,12 +132,16 @@ own-checks-help:
 	@echo "four-state      no unknown control output, gated clock or gate latch after a joint reset, RTL and netlists"
 	@echo "gating-check    (blocks with bank gates, BANKS=table) flops behind bank gates by unit, against the banks"
 	@echo "                that the table marks gated; every gate's test enable driven by scan_en"
+	@echo "spare-check     (blocks with spare cells, SPARE_DISTANCE um) every logic cell within reach of a spare"
+	@echo "                of each kind (Manhattan), and every spare's master of the kind in its name"
+	@echo "mask-compare    (metal-only changes, MASK_BEFORE and MASK_AFTER GDS) layers that differ, flattened,"
+	@echo "                all within ECO_LAYERS"
 	@echo "proof           the clocking unit's rules behind the multicycle path on the registered AXI reset"
 	@echo "bench-runs      (engineering changes) the frozen release's bench runs that the change's sign-off leaves out"
 	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
 
 .PHONY: clock-report hold-area slvt-share utilization scan-shift four-state four-state-rtl four-state-netlists \
-  gating-check own-checks own-checks-help
+  gating-check spare-check mask-compare own-checks own-checks-help
 
 # proof of the clocking unit's rules
 # The multicycle path on the registered AXI reset rests on these rules, so they are proved for every input
