@@ -1325,7 +1325,9 @@ Holding each wire to 15 ps keeps both within half of the gated block's +59.7 ps 
 
 The islands stand on a 24 um grid over the logic as global placement leaves it, which puts every cell within
 24 um of its tile's centre and leaves 4 um for legalization. A tile whose centre falls on a macro or its halo
-takes its island at the centre of its logic instead, and any cell still beyond 24 um gets an island of its own.
+takes its island at the centre of its logic instead, and any cell or macro signal pin still beyond 24 um gets an
+island of its own. The macro pins count because the clock and hold buffers that the tree and hold repair add
+later gather there, where global placement left no logic.
 A tile with more than 1.5 times the median count of cells gets two islands, at the centres of its diagonal
 quarters, because a dense tile holds the long cones that most changes touch. On release 1.3's placement the
 rule finds 74 tiles with logic, a median of 358 cells a tile, and 101 islands, so about 1,200 spares, 2.4% of
@@ -1347,11 +1349,33 @@ area, so utilization rises from 53.4% to about 54%. The own spare check measures
 Layers
 ~~~~~~
 
-A metal-only change may alter M1, V1, M2, V2 and M3. A route over 28 um needs one horizontal and one vertical
-layer besides the cells' M1 pins, and on the gated block M2 and M3 are the least used signal layers (12% and 26%
-of their global-route capacity), so the change finds free tracks without the upper layers. V3 and every layer
-above it, the power grid and the clock trunks included, stay as the base has them. A net that the change
-rewires must therefore have no wire above M3 in the base, and the change's stage checks that.
+A metal-only change may alter M1 to M5 and the vias V1 to V4. V5 and every layer above it, with the clock trunks
+and the power grid's straps on M6 to M9, stay as the base has them. The list follows from the nets that a change
+must rewire rather than from the new wires alone. A spare's new wires could run on M2 and M3 over 28 um, but the
+nets that a change taps or cuts lose their old wiring and are routed again whole, so they must lie within the
+list in the base. On the block with spares the router kept 81% of the nets up to 10 um long within M3, but of
+the nets 10 to 28 um long only 6% within M3, 42% within M4, 79% within M5 and 93% within M6. Release 1.4's change
+taps the close flag, whose net reaches M5. M1 to M5 is therefore the shortest list from M1 that routes a change
+over the reach, and it leaves M6 and M7, where the long nets and the clock trunks run, untouched. A net that the
+change rewires must have no wire above M5 in the base, and the mapping step checks that.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+No tool computes the functional patch, so the change is mapped by script onto the routed netlist
+(``scripts/eco_map.py``). It finds the registers of the change by name and the nets that it needs by
+simulating the netlist's logic on random register values, with the stored tag made equal to the held region in
+half the patterns so that the tag check passes often. It then builds the change's term from spares on the
+nearest islands that have the kinds, and writes the connections as a plan. ``flow/eco2_edit.tcl`` rewires the
+spares and the moved load and strips the wires of every net that it touches. In a scratch router session
+(``flow/eco2_route.tcl``) every other net is special, with its wires as fixed special shapes
+(``scripts/eco_def.py hold``), so that the router routes only the change's nets, on M2 to M5. Their wiring is
+then spliced into the edited layout (``scripts/eco_def.py splice``), and the stage reads the result. Nothing is
+placed, moved or resized, and the fillers stay.
+
+The change's sign-off proves the new layout against the patched RTL synthesized on its own, and freezes the base
+layers, the pins, the outline, the clock tree and every layer above M5 against the base. The own mask comparison
+(``scripts/gds_masks.py``) compares the two merged GDS files layer by layer.
 
 Expected power
 ~~~~~~~~~~~~~~

@@ -48,7 +48,9 @@ for {set index 0} {$index < [llength $gated_nets]} {incr index} {
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst getFirstOutput] getNet]
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
   if {$net in $gated_nets} continue
   foreach iterm [$net getITerms] {
     if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {

@@ -14,6 +14,11 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
   }
   read_verilog $::env(FLOW_IN)
   link_design $::env(DESIGN)
+} elseif {[file extension $::env(FLOW_IN)] eq ".def"} {
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(FLOW_IN)
 } else {
   read_db $::env(FLOW_IN)
 }

@@ -1,8 +1,8 @@
 # spare cell islands
 # Islands stand on a grid of SPARE_PITCH um over the logic as global placement left it. A tile with logic
 # gets one island at its centre, or at the centre of its logic when the centre falls on a macro, and a tile
-# with more than SPARE_DENSE times the median count of cells gets a second. Any cell still further than
-# SPARE_REACH um from an island then gets one of its own. Detailed placement legalizes the islands with the
+# with more than SPARE_DENSE times the median count of cells gets a second. Any cell or macro pin still further
+# than SPARE_REACH um from an island then gets one of its own. Detailed placement legalizes the islands with the
 # rest, which moves them a few sites at most.
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
@@ -77,6 +77,18 @@ dict for {tile entry} $tiles {
 }
 
 # cover the rest
+# Clock and hold buffers that come later gather at the macro pins, where global placement left no logic, so the
+# pins count as cells here.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend cells [list $x $y]
+    }
+  }
+}
 foreach cell $cells {
   lassign $cell x y
   set near 0

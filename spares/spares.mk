@@ -44,8 +44,53 @@ ECO2_MAKE = $(MAKE) --no-print-directory ECO_NAME=$(ECO2) ECO2_NAME=$(ECO2) GRAD
   VIEWS_CHECK=build/$(ECO2)/views_check CHECK_FLOORPLAN=build/$(SP)/flow/1_floorplan.def \
   PICTURE=build/$(ECO2)/layout.png SIGNOFF_FLAGS=--release
 
+# The change's sign-off bench holds its own runs, so the release's runs that no longer fit are simulated by
+# the own check, with the change's second random seed.
 ifneq ($(ECO2_NAME),)
-BANKS = gating/banks.tsv
+BANKS      = gating/banks.tsv
+BENCH_RUNS = "+test=random +seed=1" "+test=random +seed=2" "+test=reset_axi" "+test=random_rebuild +seed=2"
+endif
+
+# layout of the change
+# The change is mapped onto the spares of the frozen layout, the touched nets lose their wires, a scratch
+# router session routes them alone on the allowed layers, and their wiring is spliced into the edited layout,
+# which the stage in eco/eco.mk then reads.
+ECO_METALS         = M1 M2 M3 M4 M5
+ECO_ROUTING_LAYERS = M2-M5
+ECO_BOTTOM_LAYER   = M2
+ECO_TOP_LAYER      = M5
+ECO_PLAN           = $(B)/eco2_plan
+ECO_SPLICED        = $(B)/10_spliced.def
+ECO_LAYERS         = M1 V1 M2 V2 M3 V3 M4 V4 M5
+
+export ECO_PLAN ECO_SPLICED ECO_ROUTING_LAYERS ECO_BOTTOM_LAYER ECO_TOP_LAYER
+
+# The change's own checks add the comparison of its masks with those of the block with spares.
+ifneq ($(ECO2_NAME),)
+ECO_CHECKS  = bench-runs mask-compare
+MASK_BEFORE = build/$(SP)/flow/views/$(DESIGN).gds
+MASK_AFTER  = $(VIEWS)/$(DESIGN).gds
+
+$(ECO_PLAN).tcl: $(FROZEN_FINAL).odb $(call stamp,scripts/eco_map.py scripts/netlist.py)
+	mkdir -p $(@D) $(LOGS)
+	python3 scripts/eco_map.py --netlist $(FROZEN_FINAL).v --def $(FROZEN_FINAL).def --liberty $(SLOW_LIBS) \
+	  --layers $(ECO_METALS) --plan $(ECO_PLAN).json --tcl $@ > $(LOGS)/eco2_map.log 2>&1 \
+	  || (tail -5 $(LOGS)/eco2_map.log; exit 1)
+	tail -1 $(LOGS)/eco2_map.log
+
+$(B)/10_edit.odb: $(FROZEN_FINAL).odb $(ECO_PLAN).tcl $(SETUP) $(call stamp,flow/eco2_edit.tcl)
+	$(call run_stage,$<,flow/eco2_edit.tcl)
+
+$(B)/10_held.def: $(B)/10_edit.odb $(call stamp,scripts/eco_def.py)
+	python3 scripts/eco_def.py hold --def $(B)/10_edit.def --lef $(TECH_LEF) --nets $(ECO_PLAN).json --out $@
+
+$(B)/10_route.def: $(B)/10_held.def $(SETUP) $(call stamp,flow/eco2_route.tcl)
+	$(call run_stage,$<,flow/eco2_route.tcl)
+
+$(ECO_SPLICED): $(B)/10_route.def
+	python3 scripts/eco_def.py splice --def $(B)/10_edit.def --routed $< --nets $(ECO_PLAN).json --out $@
+
+$(B)/10_eco.odb: $(ECO_SPLICED)
 endif
 
 eco2-src: $(ECO2_SRC)/applied
@@ -75,3 +120,40 @@ spare-power:
 	  --def build/$(CG)/flow/7_place.def --pitch $(SPARE_PITCH) --dense $(SPARE_DENSE) --clock-mw 2.500 --sinks 9055
 
 .PHONY: spare-power
+
+# pictures
+# The routed layout of the block with spares with a ring around each island, and the change's wiring drawn over
+# the routed layout of the change with a ring around each spare that it uses, reduced to 800 pixels and 32
+# colours.
+SP_FLOW      = build/$(SP)/flow
+ECO2_FLOW    = build/$(ECO2)/flow
+SP_PICTURE   = runs/images/$(SP)_layout.png
+ECO2_PICTURE = runs/images/$(ECO2)_wiring.png
+
+sp-spares-picture: sp-src
+	$(MAKE) --no-print-directory sp-final
+	mkdir -p $(SP_FLOW)/logs $(dir $(SP_PICTURE))
+	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_tie0$$/ {print $$2}' $(SP_FLOW)/11_final.def > $(SP_FLOW)/reports/islands.txt
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(SP_FLOW)/11_final.def \
+	  ECO_CELLS=$(SP_FLOW)/reports/islands.txt CELLS_IMAGE=$(SP_FLOW)/picture_cells.png \
+	  DRAW=$(SP_FLOW)/picture_rings.txt QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  scripts/eco_picture.tcl > $(SP_FLOW)/logs/picture.log 2>&1
+	convert $(SP_FLOW)/picture_cells.png -fill none -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(SP_FLOW)/picture_rings.txt)" -resize 800x800 -colors 32 PNG8:$(SP_PICTURE)
+
+eco2-wiring-picture: eco2-src
+	$(MAKE) --no-print-directory eco2-final
+	mkdir -p $(ECO2_FLOW)/logs $(dir $(ECO2_PICTURE))
+	python3 -c 'import json, sys; print("\n".join(sorted(json.load(open(sys.argv[1]))["gates"])))' \
+	  $(ECO2_FLOW)/eco2_plan.json > $(ECO2_FLOW)/reports/eco2_spares.txt
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(ECO2_FLOW)/11_final.def \
+	  ECO_CELLS=$(ECO2_FLOW)/reports/eco2_spares.txt CELLS_IMAGE=$(ECO2_FLOW)/picture_cells.png \
+	  DRAW=$(ECO2_FLOW)/picture_rings.txt QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  scripts/eco_picture.tcl > $(ECO2_FLOW)/logs/picture.log 2>&1
+	python3 scripts/eco_def.py lines --def $(ECO2_FLOW)/11_final.def --nets $(ECO2_FLOW)/eco2_plan.json \
+	  --width 1000 > $(ECO2_FLOW)/picture_wires.txt
+	convert $(ECO2_FLOW)/picture_cells.png -fill none -stroke red -strokewidth 2 \
+	  -draw "$$(cat $(ECO2_FLOW)/picture_wires.txt)" -stroke yellow -strokewidth 3 \
+	  -draw "$$(cat $(ECO2_FLOW)/picture_rings.txt)" -resize 800x800 -colors 32 PNG8:$(ECO2_PICTURE)
+
+.PHONY: sp-spares-picture eco2-wiring-picture

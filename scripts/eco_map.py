@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+"""Maps the replay-threshold term of the close onto spare cells of a routed netlist.
+
+The change gives the footprint store's tag check the valid bit valid & !(close & confidence < threshold). The
+register outputs are found by name. The compare confidence >= threshold, which the replay unit already forms from
+the same registers, and the loads of the valid bit that belong to the store's tag check are found by simulating
+the netlist's logic on random register values. The term is then built on the nearest island that holds the
+kinds it needs, and the connections are written as a plan for the layout stage.
+"""
+import argparse
+import gzip
+import json
+import random
+import re
+import sys
+
+sys.path.insert(0, __import__("os").path.dirname(__file__))
+from netlist import Netlist  # noqa: E402
+
+WORDS = 4096
+
+
+def read_liberty(paths):
+    """Output functions and pin directions of every cell."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\n  cell \(([^)]+)\)", text):
+            name = match.group(1).strip('"')
+            end = text.find("\n  cell (", match.end())
+            block = text[match.end():end if end > 0 else len(text)]
+            entry = {"functions": {}, "outputs": set(), "inputs": set(), "sequential": False}
+            if re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b\s*[\(:]", block):
+                entry["sequential"] = True
+            for pin in re.finditer(r"\n    pin \(([^)]+)\)\s*\{(.*?)\n    \}", block, re.S):
+                pin_name = pin.group(1).strip('"')
+                body = pin.group(2)
+                direction = re.search(r"direction : (\w+)", body)
+                if direction and direction.group(1) == "output":
+                    entry["outputs"].add(pin_name)
+                    function = re.search(r'\bfunction : "([^"]*)"', body)
+                    if function:
+                        entry["functions"][pin_name] = function.group(1)
+                elif direction:
+                    entry["inputs"].add(pin_name)
+            cells[name] = entry
+    return cells
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    return compile(expression.strip(), "<function>", "eval")
+
+
+def simulate(net, cells, sources, mask):
+    """Values of every net, from random values on the register outputs, macro outputs and ports."""
+    values = dict(sources)
+    drivers = {}
+    for instance in net.instances.values():
+        cell = cells.get(instance.master)
+        if cell is None or cell["sequential"] or not cell["functions"]:
+            continue
+        drivers[instance.name] = instance
+    compiled = {}
+    pending = list(drivers.values())
+    while pending:
+        progress = False
+        rest = []
+        for instance in pending:
+            cell = cells[instance.master]
+            inputs = {}
+            ready = True
+            for pin in cell["inputs"]:
+                nets = instance.pins.get(pin)
+                if not nets:
+                    continue
+                name = net.canonical(nets[0])
+                if name not in values:
+                    ready = False
+                    break
+                inputs[pin] = values[name]
+            if not ready:
+                rest.append(instance)
+                continue
+            for pin, function in cell["functions"].items():
+                nets = instance.pins.get(pin)
+                if not nets:
+                    continue
+                key = (instance.master, pin)
+                if key not in compiled:
+                    compiled[key] = compile_function(function)
+                values[net.canonical(nets[0])] = eval(compiled[key], {}, {"v": inputs}) & mask
+            progress = True
+        if not progress:
+            break
+        pending = rest
+    return values
+
+
+def read_layout(path):
+    """Places of the cells, and the pins and metal layers of each routed net."""
+    components = {}
+    nets = {}
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if text.startswith("NETS "):
+                section = "nets"
+                continue
+            if text.startswith("END "):
+                section = None
+                continue
+            if section == "components" and text.startswith("- "):
+                fields = text.split()
+                place = re.search(r"\( (-?\d+) (-?\d+) \)", text)
+                if place:
+                    components[fields[1].replace("\\", "")] = (fields[2], int(place.group(1)), int(place.group(2)))
+            elif section == "nets":
+                if text.startswith("- "):
+                    current = text.split()[1].replace("\\", "")
+                    nets[current] = {"pins": [], "layers": set()}
+                    text = text.split(None, 2)[2] if len(text.split(None, 2)) > 2 else ""
+                if current is None:
+                    continue
+                for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+                    if instance != "PIN" and not re.fullmatch(r"-?\d+|\*", instance):
+                        nets[current]["pins"].append((instance.replace("\\", ""), pin))
+                for layer in re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", text):
+                    nets[current]["layers"].add(layer)
+                if text.endswith(";"):
+                    current = None
+    return {"components": components, "nets": nets}
+
+
+TEMPLATE = [
+    ("compare", "nand2", 0, {"A": "%below_a", "B": "%below_b"}, "Y", "confident_local"),
+    ("compare", "buf", 0, {"A": "@confident_local"}, "Y", "confident"),
+    ("cut", "nor2", 0, {"A": "close_n", "B": "@confident"}, "Y", "close_below"),
+    ("cut", "inv", 0, {"A": "%match"}, "Y", "match_n"),
+    ("cut", "nor2", 1, {"A": "@match_n", "B": "@close_below"}, "Y", "match"),
+]
+SPARE_INVERTER = ("cut", "inv", 1)
+
+
+def build_plan(layout, allowed, candidates, fixed, cut, prefix="eco2"):
+    """Connections of the template on the islands nearest each end of the term. The compare end sits by the
+    replay unit's compare, whose small gates must not drive the way across, so a spare buffer drives it. The
+    cut end sits by the tag check. fixed names the nets that the template takes as they are, cut is the net
+    whose loads move to the new term."""
+    components = layout["components"]
+    nets = layout["nets"]
+
+    def on_allowed(name):
+        entry = nets.get(name)
+        return entry is not None and entry["layers"] <= allowed
+
+    islands = {}
+    for name, (master, x, y) in components.items():
+        match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
+        if match:
+            island = islands.setdefault(int(match.group(1)), {"cells": {}, "x": [], "y": []})
+            island["cells"][(match.group(2), int(match.group(3)))] = name
+            island["x"].append(x)
+            island["y"].append(y)
+
+    def centre(names):
+        places = [components[i] for n in names for i, _ in nets[n]["pins"] if i in components]
+        return sum(x for _, x, _ in places) // len(places), sum(y for _, _, y in places) // len(places)
+
+    anchors = {"compare": centre([fixed["below_a"], fixed["below_b"]]), "cut": centre([cut])}
+    chosen = {}
+    for role, (anchor_x, anchor_y) in anchors.items():
+        needed = {(kind, number) for r, kind, number, _, _, _ in TEMPLATE if r == role}
+        if SPARE_INVERTER[0] == role:
+            needed.add(SPARE_INVERTER[1:])
+        usable = []
+        for number, island in islands.items():
+            if not needed <= set(island["cells"]) or not on_allowed("spare_%d_tie" % number):
+                continue
+            x = sum(island["x"]) // len(island["x"])
+            y = sum(island["y"]) // len(island["y"])
+            usable.append((abs(x - anchor_x) + abs(y - anchor_y), number, x, y))
+        if not usable:
+            raise SystemExit("eco map: no island for the %s end" % role)
+        chosen[role] = min(usable)[1:]
+
+    def distance(name, role):
+        _, centre_x, centre_y = chosen[role]
+        places = [components[i] for i, _ in nets[name]["pins"] if i in components]
+        return min(abs(x - centre_x) + abs(y - centre_y) for _, x, y in places) if places else 10 ** 9
+
+    gates = {}
+    new_nets = []
+    rerouted = {"spare_%d_tie" % chosen[role][0] for role in chosen}
+    sources = {}
+    spare_inverter = islands[chosen[SPARE_INVERTER[0]][0]]["cells"][SPARE_INVERTER[1:]]
+    for role, kind, index, inputs, output, label in TEMPLATE:
+        instance = islands[chosen[role][0]]["cells"][(kind, index)]
+        pins = {}
+        for pin, literal in inputs.items():
+            if literal.startswith("@"):
+                pins[pin] = sources[literal[1:]]
+                continue
+            if literal.startswith("%"):
+                pins[pin] = fixed[literal[1:]]
+                rerouted.add(fixed[literal[1:]])
+                continue
+            choices = sorted((distance(n, role), n) for n in candidates[literal] if on_allowed(n))
+            if choices:
+                pins[pin] = choices[0][1]
+                rerouted.add(choices[0][1])
+                continue
+            opposite = literal[:-2] if literal.endswith("_n") else literal + "_n"
+            choices = sorted((distance(n, role), n) for n in candidates[opposite] if on_allowed(n))
+            if not choices or spare_inverter in gates:
+                raise SystemExit("eco map: no net for %s on the allowed layers" % literal)
+            inverted = "%s_%s" % (prefix, literal)
+            gates[spare_inverter] = {"A": choices[0][1], "Y": inverted}
+            new_nets.append(inverted)
+            rerouted.add(choices[0][1])
+            pins[pin] = inverted
+        net_name = "%s_%s" % (prefix, label)
+        pins[output] = net_name
+        sources[label] = net_name
+        new_nets.append(net_name)
+        gates[instance] = pins
+    rerouted |= set(new_nets) | {cut}
+    for name in sorted(rerouted - set(new_nets)):
+        if not on_allowed(name):
+            raise SystemExit("eco map: net %s has wires above the allowed layers" % name)
+    moves = [{"instance": i, "pin": p, "from": cut, "to": sources["match"]}
+             for i, p in nets[cut]["pins"] if (i, p) != fixed["driver"]]
+    return {
+        "islands": {role: chosen[role][0] for role in chosen},
+        "island_centres_um": {role: [chosen[role][1] / 1000.0, chosen[role][2] / 1000.0] for role in chosen},
+        "gates": gates,
+        "new_nets": new_nets,
+        "moves": moves,
+        "nets_rerouted": sorted(rerouted),
+        "tie_nets": sorted("spare_%d_tie" % chosen[role][0] for role in chosen),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3"])
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    net = Netlist(args.netlist)
+    net.connect(lambda master: cells[master]["outputs"] if master in cells else set())
+
+    def register_output(name):
+        matches = [i for i in net.instances.values() if i.name.startswith(name + "$") or i.name == name]
+        if len(matches) != 1:
+            raise SystemExit("eco map: register %s found %d times" % (name, len(matches)))
+        return matches[0], net.canonical(matches[0].pins["QN"][0])
+
+    valid_flop, valid_n = register_output("u_fp_store.tag_word[33]")
+    _, conf1_n = register_output("u_fp_store.tag_word[32]")
+    _, conf0_n = register_output("u_fp_store.tag_word[31]")
+    _, close_n = register_output("u_fp_store.held_close")
+    _, threshold1_n = register_output("u_axi_regs.ctrl_threshold[1]")
+    _, threshold0_n = register_output("u_axi_regs.ctrl_threshold[0]")
+
+    # random sources
+    random.seed(args.seed)
+    mask = (1 << WORDS) - 1
+    sources = {}
+    for instance in net.instances.values():
+        cell = cells.get(instance.master)
+        if cell is None:
+            continue
+        for pin in cell["outputs"]:
+            nets = instance.pins.get(pin)
+            if not nets:
+                continue
+            name = net.canonical(nets[0])
+            if instance.master.startswith("TIELO"):
+                sources[name] = 0
+            elif instance.master.startswith("TIEHI"):
+                sources[name] = mask
+            elif cell["sequential"]:
+                sources[name] = random.getrandbits(WORDS)
+    for port, direction in net.ports.items():
+        if direction == "input":
+            sources[net.canonical(port)] = random.getrandbits(WORDS)
+
+    # In half the patterns the stored tag and epoch equal the held region and the core epoch, so that the tag
+    # check passes often enough to judge nets by their values where it does.
+    agree = random.getrandbits(WORDS)
+    pairs = [("u_fp_store.tag_word[%d]" % k, "u_fp_store.held_region[%d]" % (k + 9)) for k in range(27)]
+    pairs += [("u_fp_store.tag_word[%d]" % (27 + k), "u_fp_store.epoch[%d]" % k) for k in range(4)]
+    for stored, held in pairs:
+        _, stored_n = register_output(stored)
+        _, held_n = register_output(held)
+        sources[stored_n] = (sources[stored_n] & ~agree) | (sources[held_n] & agree)
+    values = simulate(net, cells, sources, mask)
+
+    def true_value(net_name):
+        return ~values[net_name] & mask
+
+    literals = {
+        "valid": true_value(valid_n),
+        "confidence1": true_value(conf1_n),
+        "confidence0": true_value(conf0_n),
+        "close": true_value(close_n),
+        "threshold1": true_value(threshold1_n),
+        "threshold0": true_value(threshold0_n),
+    }
+    by_value = {}
+    for name, value in values.items():
+        by_value.setdefault(value, []).append(name)
+    candidates = {}
+    for literal, value in literals.items():
+        candidates[literal] = by_value.get(value, [])
+        candidates[literal + "_n"] = by_value.get(~value & mask, [])
+
+    # loads of the valid bit in the store's tag check
+    def registers_reached(start):
+        reached = set()
+        seen = set()
+        stack = [start]
+        while stack:
+            name = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            for instance_name, pin in net.loads.get(name, []):
+                instance = net.instances[instance_name]
+                cell = cells.get(instance.master)
+                if cell is None or cell["sequential"]:
+                    reached.add(instance_name.split(".")[0])
+                    continue
+                for output in cell["outputs"]:
+                    if output in instance.pins:
+                        stack.append(net.canonical(instance.pins[output][0]))
+        return reached
+
+    store_loads = []
+    for instance_name, pin in net.loads.get(valid_n, []):
+        instance = net.instances[instance_name]
+        cell = cells[instance.master]
+        if cell["sequential"]:
+            continue
+        output_pin = sorted(cell["outputs"])[0]
+        output = net.canonical(instance.pins[output_pin][0])
+        units = registers_reached(output)
+        if "u_fp_store" in units or "u_capture" in units:
+            store_loads.append((instance_name, output_pin, output))
+    if len(store_loads) != 1:
+        raise SystemExit("eco map: %d loads of the valid bit reach the store, expected one" % len(store_loads))
+    gate, gate_pin, cut = store_loads[0]
+
+    # The cut net must be the valid bit ANDed with the rest of the tag check, so that gating it equals gating
+    # the valid bit at the gate's input.
+    valid = literals["valid"]
+    if values[cut] & ~valid & mask:
+        raise SystemExit("eco map: %s is not AND-like in the valid bit" % cut)
+
+    # the compare as two nets whose AND is confidence < threshold
+    below = (literals["threshold1"] & ~literals["confidence1"]) | (
+        ~(literals["threshold1"] ^ literals["confidence1"]) & literals["threshold0"] & ~literals["confidence0"])
+    below &= mask
+    layout = read_layout(args.def_path)
+    allowed = set(args.layers)
+    cone = set()
+    for register in (conf1_n, conf0_n, threshold1_n, threshold0_n):
+        frontier = [register]
+        for _ in range(4):
+            following = []
+            for name in frontier:
+                for instance_name, _ in net.loads.get(name, []):
+                    instance = net.instances[instance_name]
+                    cell = cells.get(instance.master)
+                    if cell is None or cell["sequential"]:
+                        continue
+                    for output in cell["outputs"]:
+                        if output in instance.pins:
+                            following.append(net.canonical(instance.pins[output][0]))
+            cone.update(following)
+            frontier = following
+    cone = sorted(n for n in cone if n in values and n in layout["nets"] and layout["nets"][n]["layers"] <= allowed)
+    pairs = [(a, b) for i, a in enumerate(cone) for b in cone[i + 1:] if values[a] & values[b] == below]
+    if not pairs:
+        raise SystemExit("eco map: no pair of nets on the allowed layers forms confidence < threshold")
+    print("compare pairs: %s" % pairs)
+
+    # Nets that equal the close flag wherever the tag check passes serve for it, if they lie outside the cut's
+    # fanout, which would close a loop.
+    fanout = set()
+    stack = [cut]
+    while stack:
+        name = stack.pop()
+        if name in fanout:
+            continue
+        fanout.add(name)
+        for instance_name, _ in net.loads.get(name, []):
+            instance = net.instances[instance_name]
+            cell = cells.get(instance.master)
+            if cell is None or cell["sequential"]:
+                continue
+            for output in cell["outputs"]:
+                if output in instance.pins:
+                    stack.append(net.canonical(instance.pins[output][0]))
+    passing = values[cut]
+    if bin(passing).count("1") < WORDS // 16:
+        raise SystemExit("eco map: the tag check passes in too few patterns")
+    for literal, value in (("close", literals["close"]), ("close_n", ~literals["close"] & mask)):
+        exact = [n for n in candidates[literal] if n not in fanout]
+        agreeing = [n for n, v in values.items() if n not in fanout and not (v ^ value) & passing]
+        candidates[literal] = exact + sorted(set(agreeing) - set(exact))
+    print("close candidates: %d, complement %d" % (len(candidates["close"]), len(candidates["close_n"])))
+
+    fixed = {"below_a": pairs[0][0], "below_b": pairs[0][1], "match": cut, "driver": (gate, gate_pin)}
+    plan = build_plan(layout, allowed, candidates, fixed, cut)
+
+    # check the term by simulation: the new match equals the gate fed with the new valid bit
+    confident = ~(values[fixed["below_a"]] & values[fixed["below_b"]]) & mask
+    close_net = [pins["A"] for pins in plan["gates"].values() if pins.get("B") == "eco2_confident"][0]
+    close_value = values.get(close_net)
+    if close_value is None:
+        close_value = ~values[plan["gates"][[g for g in plan["gates"] if "_inv_1" in g][0]]["A"]] & mask
+    close_below = ~close_value & ~confident & mask
+    if (values[cut] & ~close_below & mask) != (values[cut] & ~(literals["close"] & below) & mask):
+        raise SystemExit("eco map: the term does not match the change")
+
+    with open(args.plan, "w") as handle:
+        json.dump(plan, handle, indent=1, sort_keys=True)
+    with open(args.tcl, "w") as handle:
+        handle.write("set eco_islands {%s}\n" % " ".join(str(plan["islands"][r]) for r in sorted(plan["islands"])))
+        handle.write("set eco_new_nets {%s}\n" % " ".join(plan["new_nets"]))
+        handle.write("set eco_rerouted {%s}\n" % " ".join(plan["nets_rerouted"]))
+        handle.write("set eco_gates {\n")
+        for instance, pins in sorted(plan["gates"].items()):
+            for pin, net_name in sorted(pins.items()):
+                handle.write("  {%s %s %s}\n" % (instance, pin, net_name))
+        handle.write("}\n")
+        handle.write("set eco_moves {\n")
+        for move in plan["moves"]:
+            handle.write("  {%s %s %s}\n" % (move["instance"], move["pin"], move["to"]))
+        handle.write("}\n")
+    print("eco map: islands %s, %d spares, %d nets rerouted, %d loads moved"
+          % (", ".join("%s %d at (%.1f, %.1f) um" % (r, plan["islands"][r], *plan["island_centres_um"][r])
+                       for r in sorted(plan["islands"])), len(plan["gates"]), len(plan["nets_rerouted"]),
+             len(plan["moves"])))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
