@@ -274,11 +274,12 @@ the reference model by its own tests.
      - With the threshold at 2, a footprint lowered to confidence 1 is never replayed again, so it is never
        lowered to zero and rebuilt, and each entry of its region spends a store read for nothing.
      - minor
-     - No change, since the threshold is meant to keep such footprints out. *Interface and behaviour* states
-       that such a footprint stays until a snoop clear, an epoch change or another region's close at its index
-       replaces it, or the threshold is lowered.
-     - ``+test=threshold`` (CASE TH-A, TH-C)
-     - passed
+     - No change in release 1.1, since the threshold is meant to keep such footprints out. Release 1.4 treats
+       an own footprint below the threshold as one of another region, so the next close of the region that reads
+       the store rebuilds it with confidence 3 (*Interface and behaviour*, *Footprints* and *Changes in release
+       1.4*).
+     - ``+test=threshold`` (CASE TH-A, TH-C), ``+test=rebuild`` (CASE RB-A to RB-G), ``+test=random_rebuild``
+     - changed in release 1.4, where a close rebuilds the footprint; the rebuild runs pass
    * - E7
      - *Interface and behaviour* still gave ``CTRL`` bits 3:2 as reading zero and ``FP_REPLAYS`` as counting
        every read whose tag check passed. Software that writes all ones to ``CTRL`` would get a threshold of 3.

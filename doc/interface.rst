@@ -310,16 +310,36 @@ Close
    to the empty slots, in slot order, keeps the stored confidence, and writes only if it added one. Both writes
    count in ``FP_WRITES``.
 
+   From release 1.4, a footprint of the close's own region and of the current epoch whose confidence is below the
+   replay threshold is treated as one of another region. The close rebuilds it: it writes its own slots with
+   confidence 3, even when it adds no offset, the write counts in ``FP_WRITES``, and the slots stored before are
+   lost. The threshold that counts is the one in force in the core cycle in which the close checks the tag word,
+   which is the third cycle after its grant. A ``CTRL`` write at AXI edge A decides a check in the core cycle
+   that begins at A or later, as for a replay read. A close waits for the store port like any other operation,
+   so a threshold written a few cycles after the record that made the close can still decide it. Thresholds 0
+   and 1 never rebuild, because a valid footprint has a confidence of at least 1.
+
 Close filter
-   Four entries, each a region with the offsets stored for it, replaced oldest first. After every close that
-   reads the store, the entry of its region is set to the footprint as written or as found. A close whose region
-   has an entry, and whose every offset is in it or whose entry has eight offsets, makes no access.
+   Four entries, each a region with the offsets stored for it. After every close that reads the store, the
+   entry of its region is set to the footprint as written or as found. A close whose region has an entry, and
+   whose every offset is in it or whose entry has eight offsets, makes no access.
    The filter is consulted when the close is built, and is trusted only when no operation that can clear or
    replace a tag word is queued or in flight, apart from a close of the same region. Otherwise the close reads the
-   store and writes only if it adds an offset. Updating an entry does not change its age. When a tag word
-   is cleared or replaced for any reason (a decrement to zero, a snoop clear, a close that replaces another
-   region, a sweep), every filter entry with that index is removed, except the region that a close has just
-   written.
+   store. A region without an entry takes the next of the four entries in turn, so an entry is replaced four
+   allocations after its own, whether or not the entries between were removed. Updating an entry does not change
+   its age. When a tag word is cleared or replaced for any reason (a decrement to zero, a snoop clear, a close
+   that replaces another region or rebuilds its own, a sweep), every filter entry with that index is removed,
+   except the region that a close has just written.
+
+   A close that the filter skips makes no access, so it never rebuilds. A footprint below the threshold whose
+   offsets are all in its filter entry therefore stays as it is until a close brings a new offset, the entry is
+   replaced or removed, or a decrement of the region is queued or in flight when the close is built. A
+   decrement does not remove the entry unless it clears the footprint, so a close right behind a decrement of
+   its region reads the store and rebuilds the footprint when the decrement leaves it below the threshold.
+   Because a queued or granted close of the same region does not make the filter untrusted, a close built while
+   an earlier close of its region is in flight is judged on the entry from before that close. When the earlier
+   close rebuilds, a later close that the filter skips in this way stores none of its offsets. They are stored by
+   the next close of the region that reads the store.
 
 Confidence decrement
    A read-modify-write of the tag word. When the word is valid, of the region and of the current epoch, its
@@ -346,13 +366,15 @@ port free, that is the cycle that ends at edge E+5 for a region-entry lookup acc
 at AXI edge A is in force from the core cycle that begins at A, so a check in that cycle uses the new value and a
 check in the cycle that ends at A the old one. A valid footprint has a confidence of 1 to 3, so thresholds 0 and 1
 replay every valid footprint. A read that fails only the threshold inserts nothing and is not counted, and its
-region stays on the recent-replay list like that of any granted read. Because only a replay can lower a confidence
-and a close keeps it, a footprint below the threshold stays in the store unreplayed until a snoop clear, an epoch
-change or another region's close at its index replaces it, or the threshold is lowered.
+region stays on the recent-replay list like that of any granted read. A footprint below the threshold stays in
+the store unreplayed until a close of its region rebuilds it (from release 1.4), a snoop clear, an epoch change or
+another region's close at its index replaces it, or the threshold is lowered. With the store port busy, the read
+waits for its grant and the check falls later than edge E+5. The threshold in force at that later check decides.
 
 The recent-replay list holds the last four regions whose replay read was granted. A region leaves it when it is
 pushed out, when a snoop clear of the region is granted, when a close writes a footprint of the region, and at an
-epoch change.
+epoch change. A rebuild is such a write, so the next entry of a region whose read failed the threshold replays
+the rebuilt footprint.
 
 From the edge that accepts a region-entry lookup to the edge that accepts the first lookup able to hit slot 0 of the
 footprint takes at most 7 cycles when the store port is free (``replay_latency_cycles``).
@@ -447,6 +469,8 @@ drain is aborted, the open footprint and every unwritten close and decrement are
 its read and write included), the close filter and the recent-replay list are emptied, and capture is poisoned until
 every record accepted at or before that edge has been consumed. A sweep then writes zero to every tag row, one row
 of both tag macros a cycle. It owns the store port, and no replay starts while it runs. A further change restarts it.
+An epoch change during the init sweep starts the epoch sweep from row 0 when the init sweep ends, so ``STATUS``
+bit 1 stays set for 256 cycles after bit 0 falls.
 
 Store port
 ----------
@@ -613,6 +637,27 @@ Changes in release 1.1
 
 Software that wrote ones to ``CTRL`` bits 3:2 under release 1.0 sets a threshold of 3 under release 1.1, which
 replays only footprints that have not mispredicted.
+
+Changes in release 1.4
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Close that finds its own footprint, of the current epoch, below the threshold
+     - adds its new offsets and keeps the confidence
+     - rebuilds the footprint with its own slots and confidence 3
+   * - ``FP_WRITES``
+     - counts such a close only when it adds an offset
+     - counts every such close that reads the store
+   * - Filter entries of the index
+     - removed when a close replaces another region
+     - also removed, but for the region's own, when a close rebuilds
+
+With thresholds 0 and 1, release 1.4 behaves as release 1.3. Decrements and replay reads are unchanged.
 
 Scan
 ----

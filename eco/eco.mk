@@ -24,8 +24,11 @@ ifneq ($(ECO_NAME),)
 signoff-level: $(NETLIST)
 endif
 
+# Each run is quoted for the shell, and a level whose sign-off bench leaves out more runs lists them all.
+BENCH_RUNS ?= "+test=random +seed=2"
+
 bench-runs:
-	@python3 scripts/bench_runs.py --design $(DESIGN_JSON) --run "+test=random +seed=2" --kit $(CELL_MODELS) \
+	@python3 scripts/bench_runs.py --design $(DESIGN_JSON) --run $(BENCH_RUNS) --kit $(CELL_MODELS) \
 	  --macros $(MACRO_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/bench_runs
 ECO_SRC      = build/$(ECO)/src
 ECO_PATCHES  = $(sort $(wildcard eco/$(ECO)/*.patch))

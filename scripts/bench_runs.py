@@ -12,7 +12,8 @@ from cell_models import read_kit, read_macro_outputs, simulate, write_shim
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design.json with the RTL and the bench")
-    parser.add_argument("--run", action="append", required=True, help="plusargs of one run, as in design.json")
+    parser.add_argument("--run", action="extend", nargs="+", required=True,
+                        help="plusargs of each run, one argument a run, as in design.json")
     parser.add_argument("--kit", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--macros", nargs="*", default=[], help="macro models")
     parser.add_argument("--simulator", required=True, help="command template with {files} and {top}")

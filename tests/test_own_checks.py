@@ -190,3 +190,25 @@ def test_paths_sorted_by_cause():
 def test_paths_unreadable_table_fails(table):
     result = sort_paths(table)
     assert result.returncode != 0, result.stdout + result.stderr
+
+
+# bench runs that a level's sign-off bench leaves out, given as a list
+def bench_runs(tmp_path, runs):
+    return run("make", "--no-print-directory", "bench-runs", "DESIGN_JSON=tests/cases/bench_runs_design.json",
+               f"BENCH_RUNS={runs}", f"CHECKS={tmp_path}")
+
+
+def test_bench_runs_pass_every_run_of_a_list(tmp_path):
+    result = bench_runs(tmp_path, '"+test=pass +seed=1" "+test=pass +seed=2"')
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "run +test=pass +seed=1: PASS" in result.stdout
+    assert "run +test=pass +seed=2: PASS" in result.stdout
+    assert result.stdout.endswith("bench runs: PASS\n")
+
+
+def test_bench_runs_fail_on_one_run_of_a_list(tmp_path):
+    result = bench_runs(tmp_path, '"+test=pass +seed=1" "+test=stale"')
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "run +test=pass +seed=1: PASS" in result.stdout
+    assert "run +test=stale: FAIL" in result.stdout
+    assert result.stdout.endswith("bench runs: FAIL\n")
