@@ -30,6 +30,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  for {set round 0} {$round < 3 && [spare_cover] > 0} {incr round} {
+    detailed_placement
+  }
+}
 check_placement
 check_supplies
 check_power_grid -net VDD

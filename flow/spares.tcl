@@ -1,42 +1,16 @@
 # spare cell islands
-# Islands stand on a grid of SPARE_PITCH um over the logic as global placement left it. A tile with logic
-# gets one island at its centre, or at the centre of its logic when the centre falls on a macro, and a tile
-# with more than SPARE_DENSE times the median count of cells gets a second. Any cell or macro pin still further
-# than SPARE_REACH um from an island then gets one of its own. Detailed placement legalizes the islands with the
-# rest, which moves them a few sites at most.
-set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+# Islands stand on a lattice whose points are SPARE_REACH um apart along both diagonals, so that the diamonds
+# of that radius around them tile the core. A lattice point with logic or free rows in its diamond gets an
+# island, at the cell or free row of the diamond nearest to the point. A point whose diamond holds more than
+# SPARE_DENSE times the median count of cells gets a second island, nearest to the centre of its logic. Any cell or row
+# still further than SPARE_REACH um from an island then gets one of its own. The rows count because port,
+# clock, repair and hold buffers come later, also where global placement left no logic. Detailed placement
+# legalizes the islands with the rest, which moves them a few sites at most.
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set cover [expr {round($::env(SPARE_COVER) * $dbu)}]
 set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
-set columns [expr {([$core xMax] - $core_x + $pitch - 1) / $pitch}]
-
-# logic by tile
-set macros {}
-set cells {}
-set tiles [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set box [$inst getBBox]
-    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    continue
-  }
-  if {[$master getName] eq $::env(TAP_CELL)} continue
-  lassign [$inst getLocation] x y
-  set x [expr {$x + [$master getWidth] / 2}]
-  set y [expr {$y + [$master getHeight] / 2}]
-  lappend cells [list $x $y]
-  set tile [expr {(($y - $core_y) / $pitch) * $columns + ($x - $core_x) / $pitch}]
-  if {[dict exists $tiles $tile]} {
-    lassign [dict get $tiles $tile] count sum_x sum_y
-    dict set tiles $tile [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
-  } else {
-    dict set tiles $tile [list 1 $x $y]
-  }
-}
 
 proc on_macro {x y} {
   foreach box $::macros {
@@ -48,49 +22,110 @@ proc on_macro {x y} {
   return 0
 }
 
+# nearest lattice point, as {m n} with m + n even
+proc lattice_point {x y} {
+  set u [expr {double($x - $::core_x) / $::reach}]
+  set v [expr {double($y - $::core_y) / $::reach}]
+  set best {}
+  set distance inf
+  foreach m [list [expr {int(floor($u))}] [expr {int(ceil($u))}]] {
+    foreach n [list [expr {int(floor($v))}] [expr {int(ceil($v))}]] {
+      if {($m + $n) % 2} continue
+      set gap [expr {abs($u - $m) + abs($v - $n)}]
+      if {$gap < $distance} {
+        set distance $gap
+        set best [list $m $n]
+      }
+    }
+  }
+  return $best
+}
+
+# logic and free rows by lattice point
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    continue
+  }
+  if {[$master getName] eq $::env(TAP_CELL)} continue
+  lassign [$inst getLocation] x y
+  lappend cells [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+set rows_free {}
+set step [expr {round(4 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] / [[$row getSite] getHeight]) % 4} continue
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    if {![on_macro $x $y]} {
+      lappend rows_free [list $x $y]
+    }
+  }
+}
+
+set points [dict create]
+set members [dict create]
+foreach cell $cells {
+  set key [lattice_point {*}$cell]
+  dict lappend members $key $cell
+  if {[dict exists $points $key]} {
+    lassign [dict get $points $key] count sum_x sum_y
+    dict set points $key [list [incr count] [expr {$sum_x + [lindex $cell 0]}] [expr {$sum_y + [lindex $cell 1]}]]
+  } else {
+    dict set points $key [list 1 {*}$cell]
+  }
+}
+foreach sample $rows_free {
+  set key [lattice_point {*}$sample]
+  dict lappend members $key $sample
+  if {![dict exists $points $key]} {
+    dict set points $key [list 0 {*}$sample]
+  }
+}
+
 set counts {}
-dict for {tile entry} $tiles {
-  lappend counts [lindex $entry 0]
+dict for {key entry} $points {
+  if {[lindex $entry 0] > 0} {
+    lappend counts [lindex $entry 0]
+  }
 }
 set counts [lsort -integer $counts]
 set median [lindex $counts [expr {[llength $counts] / 2}]]
 
 # island sites
-set sites {}
-dict for {tile entry} $tiles {
-  lassign $entry count sum_x sum_y
-  set x0 [expr {$core_x + ($tile % $columns) * $pitch}]
-  set y0 [expr {$core_y + ($tile / $columns) * $pitch}]
-  set centres [list [list [expr {$x0 + $pitch / 2}] [expr {$y0 + $pitch / 2}]]]
-  if {$count > $::env(SPARE_DENSE) * $median} {
-    set centres [list [list [expr {$x0 + $pitch / 4}] [expr {$y0 + $pitch / 4}]] \
-      [list [expr {$x0 + 3 * $pitch / 4}] [expr {$y0 + 3 * $pitch / 4}]]]
-  }
-  foreach centre $centres {
-    lassign $centre x y
-    if {[on_macro $x $y]} {
-      set x [expr {$sum_x / $count}]
-      set y [expr {$sum_y / $count}]
+# A site goes to the cell or free row of its diamond nearest to where it should stand, so that it lies on a
+# row and off the macros.
+proc nearest_member {key x y} {
+  set best {}
+  set distance inf
+  foreach point [dict get $::members $key] {
+    set gap [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $point
     }
-    lappend sites [list $x $y]
+  }
+  return $best
+}
+
+set sites {}
+dict for {key entry} $points {
+  lassign $key m n
+  lassign $entry count sum_x sum_y
+  lappend sites [nearest_member $key [expr {$core_x + $m * $reach}] [expr {$core_y + $n * $reach}]]
+  if {$count > $::env(SPARE_DENSE) * $median} {
+    lappend sites [nearest_member $key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }
 
 # cover the rest
-# Clock and hold buffers that come later gather at the macro pins, where global placement left no logic, so the
-# pins count as cells here.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend cells [list $x $y]
-    }
-  }
-}
-foreach cell $cells {
-  lassign $cell x y
+foreach point [concat $cells $rows_free] {
+  lassign $point x y
   set near 0
   foreach site $sites {
     if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) <= $reach} {
@@ -99,7 +134,7 @@ foreach cell $cells {
     }
   }
   if {!$near} {
-    lappend sites $cell
+    lappend sites $point
   }
 }
 
@@ -111,10 +146,21 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 
-proc row_at {y} {
-  set best [lindex $::rows 0]
+proc row_at {x y} {
+  set level [lindex $::rows 0 0]
   foreach row $::rows {
     if {[lindex $row 0] <= $y} {
+      set level [lindex $row 0]
+    }
+  }
+  set best {}
+  set distance inf
+  foreach row $::rows {
+    lassign $row row_y x0 x1
+    if {$row_y != $level} continue
+    set gap [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    if {$gap < $distance} {
+      set distance $gap
       set best $row
     }
   }
@@ -124,20 +170,16 @@ proc row_at {y} {
 # island cells
 # Every input of an island hangs on the island's tie cell, and every output stays open. The gates are kept
 # from repair, while the flops are left free for the clock tree, and join the core clock, scan_en and, once
-# stitched, a scan chain.
+# stitched, a scan chain. An island stands in two rows, half its cells in each, so that it fits between macros.
 set database [$block getDataBase]
 set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set island 0
-set spares 0
-foreach site $sites {
-  lassign $site x y
-  lassign [row_at $y] row_y row_x0 row_x1 orient
-  set x [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  set tie_master [$database findMaster $::env(SPARE_TIE)]
-  set tie [odb::dbInst_create $block $tie_master spare_${island}_tie0]
+proc make_island {island x y stitched} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [$::database findMaster $::env(SPARE_TIE)] spare_${island}_tie0]
   set tie_net [odb::dbNet_create $block spare_${island}_tie]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -145,10 +187,9 @@ foreach site $sites {
     }
   }
   set members [list $tie]
-
   foreach entry $::env(SPARE_CELLS) {
     lassign [split $entry :] kind name number
-    set master [$database findMaster $name]
+    set master [$::database findMaster $name]
     if {$master eq "NULL"} {
       error "spare cell $name not found"
     }
@@ -158,31 +199,115 @@ foreach site $sites {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$kind eq "flop" && $pin eq "CLK"} {
-          $iterm connect $clock
-        } elseif {$kind eq "flop" && $pin eq "SE"} {
-          $iterm connect $scan_enable
-        } elseif {$kind eq "flop" && $pin eq "SI"} {
+          $iterm connect $::clock
+        } elseif {$kind eq "flop" && $pin eq "SE" && $stitched} {
+          $iterm connect $::scan_enable
+        } elseif {$kind eq "flop" && $pin eq "SI" && $stitched} {
           continue
         } else {
           $iterm connect $tie_net
         }
       }
       lappend members $inst
-      incr spares
     }
   }
 
-  foreach inst $members {
-    $inst setOrient $orient
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-    if {![string match *flop* [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
+  set half [expr {([llength $members] + 1) / 2}]
+  foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] \
+    level [list $y [expr {$y + $::row_height}]] {
+    set width 0
+    foreach inst $part {
+      incr width [[$inst getMaster] getWidth]
+    }
+    lassign [row_at $x $level] row_y row_x0 row_x1 orient
+    set left [expr {$row_x0 + (($x - $width / 2 - $row_x0) / $::site_width) * $::site_width}]
+    set left [expr {max($row_x0, min($left, $row_x1 - $width))}]
+    foreach inst $part {
+      $inst setOrient $orient
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+      if {![string match *flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
     }
   }
-  set_dont_touch [get_nets [$tie_net getName]]
+  $tie_net setDoNotTouch 1
+  return [expr {[llength $members] - 1}]
+}
+
+set island 0
+set spares 0
+set report [open $::env(REPORTS)/spare_sites.txt w]
+foreach site $sites {
+  puts $report "spare_$island [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]"
+  incr spares [make_island $island {*}$site 1]
   incr island
 }
+close $report
 global_connect
-puts "spare islands: $island, spare cells: $spares, logic tiles: [dict size $tiles], median cells a tile: $median"
+puts "spare islands: $island, spare cells: $spares, lattice points: [dict size $points], median cells a point: $median"
+
+# cover after legalization
+# Legalization can push an island, or some of its cells, out of a narrow channel. Every cell further than
+# SPARE_COVER um from the nearest spare of some kind then gets an island of its own, whose flop is not stitched
+# and has its scan enable and scan input tied low. Only cells that lie further than SPARE_COVER less 8 um from
+# every tie cell are measured kind by kind.
+proc spare_cover {} {
+  set block [ord::get_db_block]
+  set ties {}
+  set kinds [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $::env(TAP_CELL)} continue
+    lassign [$inst getLocation] x y
+    set point [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    if {[regexp {^spare_[0-9]+_tie0$} [$inst getName]]} {
+      lappend ties $point
+    } elseif {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName]]} {
+      dict lappend kinds [lindex [split [$inst getName] _] 2] $point
+    } elseif {![string match FILLER* [$master getName]]} {
+      lappend cells $point
+    }
+  }
+  set near_limit [expr {$::cover - round(8 * $::dbu)}]
+  set added 0
+  foreach cell $cells {
+    lassign $cell x y
+    set near 0
+    foreach tie $ties {
+      if {abs($x - [lindex $tie 0]) + abs($y - [lindex $tie 1]) <= $near_limit} {
+        set near 1
+        break
+      }
+    }
+    if {$near} continue
+    set covered 1
+    dict for {kind points} $kinds {
+      set found 0
+      foreach point $points {
+        if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $::cover} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} {
+      make_island $::island $x $y 0
+      lappend ties $cell
+      foreach entry $::env(SPARE_CELLS) {
+        dict lappend kinds [lindex [split $entry :] 0] $cell
+      }
+      incr ::island
+      incr added
+    }
+  }
+  global_connect
+  puts "spare islands added after legalization: $added"
+  return $added
+}

@@ -94,7 +94,7 @@ spare-check:
 	@mkdir -p $(CHECKS)
 	@test -n "$(SPARE_DISTANCE)" || (echo "spare check: no distance, set SPARE_DISTANCE"; echo "spare check: FAIL"; exit 1)
 	@python3 scripts/spare_check.py --def "$(CHECK_DEF)" --lef $(TECH_LEF) $(CELL_LEFS) --limit-um $(SPARE_DISTANCE) \
-	  --report $(CHECKS)/spare_check.rpt
+	  --skip $(foreach pattern,$(SPARE_SKIP),'$(pattern)') --report $(CHECKS)/spare_check.rpt
 
 # masks of a metal-only change
 # The two GDS files are compared flattened, layer by layer, and only the layers in ECO_LAYERS may differ.

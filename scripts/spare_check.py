@@ -2,6 +2,7 @@
 """Distance from every logic cell of a layout to the nearest spare cell of each kind."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -111,6 +112,8 @@ def main():
     parser.add_argument("--limit-um", type=float, required=True)
     parser.add_argument("--kinds", nargs="+", default=list(KINDS), help="kinds that every island area must offer")
     parser.add_argument("--worst", type=int, default=20, help="cells beyond the limit to list")
+    parser.add_argument("--skip", nargs="*", default=[],
+                        help="instance name patterns that are no logic cells, such as the clock tree's buffers")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -132,6 +135,7 @@ def main():
     spares = {}
     islands = {}
     area = {"logic": 0.0, "spare": 0.0}
+    skipped = 0
     for name, master_name, x, y, orient in components:
         if MACRO.match(master_name):
             continue
@@ -140,6 +144,9 @@ def main():
             islands.setdefault(int(tie.group(1)), {"cells": [], "kinds": {}})
             if not master_name.startswith("TIE"):
                 faults.append(f"{name} is named as a tie cell but is a {master_name}")
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.skip):
+            skipped += 1
             continue
         if NOT_LOGIC.match(master_name) and not name.startswith("spare_"):
             continue
@@ -217,7 +224,8 @@ def main():
         f"layout {args.layout}",
         f"limit {args.limit_um:g} um, Manhattan, from the centre of every logic cell to the centre of the nearest "
         f"spare of each kind",
-        f"logic cells {len(logic)}, spare cells {spare_count} in {len(islands)} islands",
+        f"logic cells {len(logic)}, spare cells {spare_count} in {len(islands)} islands, "
+        f"{skipped} cells left out by name ({' '.join(args.skip) or 'none'})",
     ]
     if spare_count:
         summary.append(f"spares are {100 * spare_count / (len(logic) + spare_count):.2f}% of the placed logic and spare cells, "
