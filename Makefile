@@ -165,7 +165,7 @@ check-views: views
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
 # make signoff signs off release 1.0, then the engineering change on top of it, then the speed grade, then the
-# gated block.
+# gated block, then the block with spare cells and the metal-only change on it.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/full
 
@@ -175,6 +175,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff-level || echo "$(ECO)" >> build/signoff/levels.failed
 	$(MAKE) --no-print-directory grade-signoff-level || echo "$(GRADE)" >> build/signoff/levels.failed
 	$(MAKE) --no-print-directory cg-signoff-level || echo "$(CG)" >> build/signoff/levels.failed
+	$(MAKE) --no-print-directory sp-signoff-level || echo "$(SP)" >> build/signoff/levels.failed
+	$(MAKE) --no-print-directory eco2-signoff-level || echo "$(ECO2)" >> build/signoff/levels.failed
 	@if [ -e build/signoff/levels.failed ]; then echo "failed: $$(cat build/signoff/levels.failed)"; exit 1; fi
 
 # The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
@@ -242,6 +244,14 @@ ci:
 	$(MAKE) cg-equivalence
 	$(MAKE) cg-early
 	$(MAKE) cg-check-floorplan
+	$(MAKE) sp-src
+	signoff run signoff/$(DESIGN)_$(SP).toml --only lock,design --out build/signoff/$(SP)_ci
+	$(MAKE) sp-place
+	$(MAKE) sp-early
+	$(MAKE) sp-equivalence
+	$(MAKE) eco2-src
+	signoff run signoff/$(DESIGN)_$(ECO2).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO2)_ci
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 include scripts/checks.mk
 

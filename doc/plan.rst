@@ -1304,11 +1304,15 @@ change is a term on the footprint store's tag check: the valid bit that the clos
 ``valid & !(close & confidence < threshold)``, one ``AOI21`` with up to two inverters, since the replay unit
 already forms ``confidence >= threshold`` from the same register bits.
 
-A spare flop is a scan flop on the free-running core clock, with D tied low and SE on ``scan_en``. It is stitched
-into a scan chain with the other flops of its area, so an ECO that uses one rewires only D and QN and keeps its
-clock and its chain. It sits on an ungated leaf, so a change may load it in any cycle, and a change in the AXI
-domain or behind a bank gate takes its enable into D instead. The flops are left free for the tree builder, and
-the gates and tie nets are kept from repair.
+A spare flop is a scan flop with D tied low and SE on ``scan_en``. Its clock is the gated clock of the nearest
+bank gate on the core clock, so that it draws clock power only in that bank's enabled cycles (14.9% on average
+over the workload, against every cycle on the free-running clock), and the tree builder reaches it from a gate
+that lies near it. It is stitched into a scan chain with the other flops of its area. A change inside that bank
+uses it as it stands and rewires only D and QN. A change that needs a flop on another clock, the free-running
+core clock or the AXI clock, moves the flop's clock pin to the nearest leaf net of that clock on M1 to M5; the
+change's sign-off then lists that one sink under ``except`` of the frozen clock tree, and its timing at both
+corners shows the skew that the new sink sees. The flops are left free for the tree builder, and the gates and
+tie nets are kept from repair.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
@@ -1323,16 +1327,22 @@ at SS takes 2.54 ps a fF, and a route on M2 and M3 has about 0.17 fF and 41 ohm 
 Holding each wire to 15 ps keeps both within half of the gated block's +59.7 ps setup margin at SS, and gives
 :math:`L` = 28 um. No logic cell may lie further than 28 um, Manhattan, from the nearest spare of each kind.
 
-The islands stand on a 24 um grid over the logic as global placement leaves it, which puts every cell within
-24 um of its tile's centre and leaves 4 um for legalization. A tile whose centre falls on a macro or its halo
-takes its island at the centre of its logic instead, and any cell or macro signal pin still beyond 24 um gets an
-island of its own. The macro pins count because the clock and hold buffers that the tree and hold repair add
-later gather there, where global placement left no logic.
-A tile with more than 1.5 times the median count of cells gets two islands, at the centres of its diagonal
-quarters, because a dense tile holds the long cones that most changes touch. On release 1.3's placement the
-rule finds 74 tiles with logic, a median of 358 cells a tile, and 101 islands, so about 1,200 spares, 2.4% of
-the placed cells (``scripts/spare_power.py``). That is near the usual one to three per cent, and each island
-holds enough for a change of ten to fifteen gates, as release 1.1's was.
+The islands stand on a lattice whose points lie 20 um apart along both diagonals, so that the diamonds of
+radius 20 um around them tile the core (``SPARE_REACH`` in ``spares/config.mk``). Global placement decides where
+the logic is: a lattice point with logic or free rows in its diamond gets an island, at the cell or free row
+nearest to the point, and a point whose diamond holds more than 1.5 times the median count of cells gets a
+second island near the centre of its logic, because a dense area holds the long cones that most changes touch.
+Free rows count, sampled every 4 um on every fourth row, because the port, clock, repair and hold buffers come
+later, also where global placement left no logic. Each island stands in two rows, so that it fits between
+macros. Legalization moves islands, so after it every cell further than 21 um from a spare of some kind gets an
+island of its own, in up to three rounds (``SPARE_COVER``). The 8 um between the lattice's 20 um and the limit
+of 28 um are for the island's own width, the row sampling and legalization. The spare check leaves out the clock
+tree's buffers by name, because the frozen tree keeps them from any change.
+
+On the block with spares the rule gives 116 islands, 2 of them from the cover round, about 1,400 spares or 2.8%
+of the placed cells, near the usual one to three per cent. Each island holds enough for a change of ten to
+fifteen gates, as release 1.1's was. An earlier rule on a 24 um grid of tiles gave 101 islands on release 1.3's
+placement, but left cells beyond 28 um after legalization on the first layouts with spares, and was replaced.
 
 Wiring
 ~~~~~~
@@ -1386,3 +1396,9 @@ tree at release 1.3's 0.276 uW a sink, 0.164 mW in all (``scripts/spare_power.py
 the typical Liberty). The expected power is 82.60 mW, and ``signoff/frp_sp.toml`` holds it as a goal of at most
 82.7 mW on ``power_mw``. The 0.1 mW above the figure is for the new placement and tree. Every figure that
 includes the macros is an estimate.
+
+The goal was committed before the first layout with spares and is not changed. That first layout, with 118
+islands and each spare flop on the free-running clock, drew 82.79 mW: the spare flops took 0.12 mW themselves,
+and the clock tree 0.21 mW more than release 1.3's, since it had to reach 118 lone sinks spread over the whole
+core from the ungated part of the tree. The spare flops therefore hang on the nearest bank gate's clock, as
+above, and the figure of the layout signed off is in the record of the block with spares.

@@ -169,10 +169,41 @@ proc row_at {x y} {
 
 # island cells
 # Every input of an island hangs on the island's tie cell, and every output stays open. The gates are kept
-# from repair, while the flops are left free for the clock tree, and join the core clock, scan_en and, once
-# stitched, a scan chain. An island stands in two rows, half its cells in each, so that it fits between macros.
+# from repair, while the flops are left free for the clock tree, and join the gated clock of the nearest bank
+# gate on the core clock, scan_en and, once stitched, a scan chain. An island stands in two rows, half its cells
+# in each, so that it fits between macros.
 set database [$block getDataBase]
 set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+
+# bank gates on the core clock, as {x y gated-net}; the AXI clock's divider is no bank gate
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]] || [string match *u_clocking* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set gated_pin [$inst findITerm GCLK]
+  if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne [$clock getName]} continue
+  if {[$gated_pin getNet] eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lappend bank_gates [list $gate_x $gate_y [$gated_pin getNet]]
+}
+if {[llength $bank_gates] == 0} {
+  error "no bank gate on the core clock"
+}
+puts "bank gates on the core clock: [llength $bank_gates]"
+
+proc nearest_gate {x y} {
+  set best ""
+  set distance inf
+  foreach gate $::bank_gates {
+    lassign $gate gate_x gate_y net
+    set d [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  return $best
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -199,7 +230,7 @@ proc make_island {island x y stitched} {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$kind eq "flop" && $pin eq "CLK"} {
-          $iterm connect $::clock
+          $iterm connect [nearest_gate $x $y]
         } elseif {$kind eq "flop" && $pin eq "SE" && $stitched} {
           $iterm connect $::scan_enable
         } elseif {$kind eq "flop" && $pin eq "SI" && $stitched} {
