@@ -21,6 +21,11 @@ and the check of the hand-off views pass on each (`runs/release_1_3.rst`, 94 min
 mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history and contents of
 each release and what rests on estimates.
 
+**Release 1.4 is not signed off.** The block with spare cells (`frp_sp`, `build/sp`, `spares/`) and the
+metal-only change on it (`frp_eco2`, `eco/eco2`) are built, and the change adds, moves and resizes no cell
+(sign-off `frozen`, `goals` pass). Both fail sign-off on `equiv` (30 spare flops behind bank gates undecided) and
+`record`, at 82.548 mW against the 82.7 mW goal; see `runs/release_1_4_status.rst` and `signoff/pending`.
+
 ## Targets and results
 
 Each column comes from its release's recorded sign-off and own checks, which its clean checkout repeated: release
