@@ -10,7 +10,9 @@ findings are the reason for the only RTL change after freeze (R1). The replay-th
 was reviewed by an engineer who had no part in it and was given only the specification and the plan of the
 change. The plan of the 1 GHz grade (G) was reviewed the same way, with the grade's limits, after the first
 placed paths had been read and before closure. The clock gating plan of release 1.3 (C) was reviewed by an
-engineer who had no part in it, given the requirements, the plan and the RTL. Each finding below changed the plan
+engineer who had no part in it, given the requirements, the plan and the RTL. The spare cells of release 1.4
+and its metal-only change (S5 to S9) were reviewed the same way, given the requirements, the plan and the
+change. Each finding below changed the plan
 or the specification as stated, or says why it needed no change, and no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
@@ -202,6 +204,88 @@ the reference model by its own tests.
        snoop clear of the region or an epoch change aborts a drain that has not written.
      - ``+test=review``
      - passed
+   * - S5
+     - A change needs a new state bit. A spare flop has no reset and holds an unknown value until its bank gate
+       first opens, so each state bit takes the flop and about four gates for its load and reset terms, as in
+       release 1.1's two enabled flops. A bit on another clock moves the flop's clock pin from its leaf net to a
+       leaf net of that clock. The change cuts one net and taps the other, and every net that it cuts or taps is
+       routed again whole, so both leaf nets lose their wiring with all their sinks. Either net can also carry
+       M6 from the tree's branches, which the mapping step refuses. The ``except`` of one sink that the plan gives
+       covers neither the other sinks of the two nets nor their rerouted wires. Separately, the islands of the
+       cover round are made after scan stitching with D, SE and SI tied low (two on the block with spares), so
+       their flops are on no chain, while the plan says that every spare flop is stitched.
+     - serious
+     - Not fixed. The plan should list every sink of both leaf nets under ``except``, take a flop for another
+       clock only where both leaf nets lie within M1 to M5, and either stitch the flops of the cover round or
+       state that they are not on a chain.
+     - No test; open. ``make sp-scan-shift`` shifts only the stitched chains, and the change's sign-off
+       (``make eco2-signoff-level``) freezes the clock tree with no ``except`` because release 1.4's change
+       takes no flop.
+     - open
+   * - S6
+     - Release 1.1's change, mapped onto islands, needs four hold cells and two ``BUFx2``. An island holds one
+       ``HB1xp67`` and one ``BUFx2``, so the hold cells alone take four islands, against the two or three that
+       the plan states. The lattice gives one island per 800 um2 (points 20 um apart on both diagonals), and a
+       28 um diamond covers 1,568 um2, so about two islands lie within reach of a point outside the dense areas.
+       A hold repair at FF that needs more than two delay cells at one end must take them from islands beyond
+       reach, whose wires also add delay at SS to the same path, or build the delay from ``BUFx2`` and ``INVx2``
+       pairs. A hold cell added after mapping also adds a cut net, a new net and an island's tie net to the
+       11 nets that the change's goal allows. The delay of ``HB1xp67`` at FF was not read, so how many cells a
+       typical repair takes is not known.
+     - minor
+     - Not fixed. The plan's mapping of release 1.1's change should count four islands, and the islands of the
+       dense areas should carry a second hold cell, or the plan should state which kinds stand in for one.
+     - The change's sign-off, hold at FF (``make eco2-signoff-level``), for release 1.4's change only. The
+       count of hold cells within reach: no test; open.
+     - open
+   * - S7
+     - A change's cone lies far from any island, or its term needs two islands. The spare check measures each
+       logic cell to the nearest spare of each kind on the placed layout and bounds no wire between islands.
+       The mapping step takes, for each end of the term, the nearest island that holds all the kinds that end
+       needs, with no limit on distance, and release 1.4's change already uses two islands. Each island can lie
+       28 um from the cone, so the inner net between them can run 56 um. The plan's wire formula gives
+       t(28) = 14.8 ps and t(56) = 35.1 ps, so the three wires take 64.7 ps against the gated block's
+       +59.7 ps setup margin at SS, before the delays of the gates. A path with less slack than that fails setup.
+     - minor
+     - Not fixed. The mapping step should report the length of each new net and stop above 28 um, or the plan
+       should state that a cone over two islands is held only by the change's timing at SS.
+     - ``make sp-spare-check`` for the reach of each cell, and the change's sign-off, setup at SS
+       (``make eco2-signoff-level``). The length of the net between islands: no test; open.
+     - open
+   * - S8
+     - A spare has an open input in the four-state run. Every gate input of an island hangs on its ``TIELOx1``
+       and every output is open. The island script leaves the SI pin of a stitched flop open, and the stitching
+       that follows joins it. The tie cells drive 0, so every spare gate output is known. A spare flop stays
+       unknown until its bank gate first opens, but it drives nothing, and the four-state run watches only the
+       latches and gated clocks of the clock gates and the control outputs, so it reports nothing. An input left
+       open by a faulty island, or by a change that detaches a pin from the tie net and joins it nowhere, gives an
+       unknown at an open output and passes in the same way. The spare check reads only the names, masters and
+       places of the cells, so it does not see an open input either. Only a used spare whose unknown reaches a
+       watched gate or a control output is caught, as the term of release 1.4's change on the tag check would be.
+     - minor
+     - Not fixed. The islands need no change. The spare check should also fail on a spare whose input pin is
+       on neither its island's tie net nor a signal net.
+     - ``make eco2-four-state`` for the spares that release 1.4's change uses. Open inputs of unused spares:
+       no test; open.
+     - open
+   * - S9
+     - Two cases of the close filter against the rebuild. First, region R's footprint has fallen to confidence 1
+       with the threshold at 2, and its filter entry lists every offset because the decrements ended before the
+       close was built. The next close of R in the loop adds no offset, so the filter skips it, and the footprint
+       is neither rebuilt nor replayed until a close brings a new offset, the entry is replaced or removed, a
+       decrement of R is queued when a close is built, or the threshold is lowered. Second, close C1 of R is in
+       flight and will rebuild when close C2 of R is built. The filter stays trusted behind a close of the same
+       region and judges C2 on the entry from before C1. When that entry holds all of C2's offsets, C2 is
+       skipped, and the offsets that C1 did not carry are lost until the next close of R that reads the store. A
+       region visited in two fragments (O3) then keeps only the first fragment's branches for one visit.
+     - minor
+     - No change. The specification states both outcomes, and each loss ends at the next close of the region
+       that reads the store.
+     - ``+test=rebuild`` (case RB-B, a close skipped by the filter and then read once the filter lost the
+       region), and ``+test=random_rebuild`` with seeds 1 and 2 (the second in ``make eco2-bench-runs``), whose
+       model judges a close on the filter from before the operations in flight and marks the index unknown where
+       the order of grants could decide it. The in-flight rebuild has no directed case; open.
+     - open: no directed case
    * - R1
      - Both resets low from time zero, as a reset controller drives them at power-up. The register that found
        the first cycle of a joint reset was itself unknown, so the divider, the AXI clock, ``axi_phase`` and
