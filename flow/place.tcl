@@ -4,8 +4,16 @@ source flow/setup.tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# Spare islands are legalized and topped up where legalization left a cell out of reach, then get their clock
+# gates, all ahead of stitching, so that every spare flop is on a chain.
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
   source flow/spares.tcl
+  detailed_placement
+  for {set round 0} {$round < 3 && [spare_cover] > 0} {incr round} {
+    detailed_placement
+  }
+  spare_gates
+  detailed_placement
 }
 
 source flow/stitch.tcl
@@ -31,9 +39,7 @@ repair_design -case_ports
 repair_timing -setup
 detailed_placement
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
-  for {set round 0} {$round < 3 && [spare_cover] > 0} {incr round} {
-    detailed_placement
-  }
+  spare_cover 0
 }
 check_placement
 check_supplies

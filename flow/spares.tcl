@@ -169,46 +169,15 @@ proc row_at {x y} {
 
 # island cells
 # Every input of an island hangs on the island's tie cell, and every output stays open. The gates are kept
-# from repair, while the flops are left free for the clock tree, and join the gated clock of the nearest bank
-# gate on the core clock, scan_en and, once stitched, a scan chain. An island stands in two rows, half its cells
-# in each, so that it fits between macros.
+# from repair, while the flops are left free for the clock tree. A flop's clock comes from a spare clock gate
+# (spare_gates below), its scan enable from scan_en, and its scan input from the chain that stitching threads
+# through it. An island stands in two rows, half its cells in each, so that it fits between macros.
 set database [$block getDataBase]
-set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
-
-# bank gates on the core clock, as {x y gated-net}; the AXI clock's divider is no bank gate
-set bank_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICGx* [[$inst getMaster] getName]] || [string match *u_clocking* [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set gated_pin [$inst findITerm GCLK]
-  if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne [$clock getName]} continue
-  if {[$gated_pin getNet] eq "NULL"} continue
-  lassign [$inst getLocation] gate_x gate_y
-  lappend bank_gates [list $gate_x $gate_y [$gated_pin getNet]]
-}
-if {[llength $bank_gates] == 0} {
-  error "no bank gate on the core clock"
-}
-puts "bank gates on the core clock: [llength $bank_gates]"
-
-proc nearest_gate {x y} {
-  set best ""
-  set distance inf
-  foreach gate $::bank_gates {
-    lassign $gate gate_x gate_y net
-    set d [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $net
-    }
-  }
-  return $best
-}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-proc make_island {island x y stitched} {
+proc make_island {island x y} {
   set block [ord::get_db_block]
   set tie [odb::dbInst_create $block [$::database findMaster $::env(SPARE_TIE)] spare_${island}_tie0]
   set tie_net [odb::dbNet_create $block spare_${island}_tie]
@@ -230,10 +199,10 @@ proc make_island {island x y stitched} {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$kind eq "flop" && $pin eq "CLK"} {
-          $iterm connect [nearest_gate $x $y]
-        } elseif {$kind eq "flop" && $pin eq "SE" && $stitched} {
+          continue
+        } elseif {$kind eq "flop" && $pin eq "SE"} {
           $iterm connect $::scan_enable
-        } elseif {$kind eq "flop" && $pin eq "SI" && $stitched} {
+        } elseif {$kind eq "flop" && $pin eq "SI"} {
           continue
         } else {
           $iterm connect $tie_net
@@ -272,7 +241,7 @@ set spares 0
 set report [open $::env(REPORTS)/spare_sites.txt w]
 foreach site $sites {
   puts $report "spare_$island [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]"
-  incr spares [make_island $island {*}$site 1]
+  incr spares [make_island $island {*}$site]
   incr island
 }
 close $report
@@ -281,10 +250,11 @@ puts "spare islands: $island, spare cells: $spares, lattice points: [dict size $
 
 # cover after legalization
 # Legalization can push an island, or some of its cells, out of a narrow channel. Every cell further than
-# SPARE_COVER um from the nearest spare of some kind then gets an island of its own, whose flop is not stitched
-# and has its scan enable and scan input tied low. Only cells that lie further than SPARE_COVER less 8 um from
-# every tie cell are measured kind by kind.
-proc spare_cover {} {
+# SPARE_COVER um from the nearest spare of some kind then gets an island of its own. The rounds run after the
+# first legalization, ahead of the spare clock gates and of stitching, so that their flops are clocked and
+# stitched like the rest. With add set to 0, the procedure only counts such cells, after the last legalization.
+# Only cells that lie further than SPARE_COVER less 8 um from every tie cell are measured kind by kind.
+proc spare_cover {{add 1}} {
   set block [ord::get_db_block]
   set ties {}
   set kinds [dict create]
@@ -300,6 +270,16 @@ proc spare_cover {} {
       dict lappend kinds [lindex [split [$inst getName] _] 2] $point
     } elseif {![string match FILLER* [$master getName]]} {
       lappend cells $point
+    }
+  }
+  # Port buffers come after these rounds and stand beside their pins, so each signal pin counts as a cell.
+  if {$add} {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
     }
   }
   set near_limit [expr {$::cover - round(8 * $::dbu)}]
@@ -328,8 +308,10 @@ proc spare_cover {} {
         break
       }
     }
-    if {!$covered} {
-      make_island $::island $x $y 0
+    if {!$covered && !$add} {
+      incr added
+    } elseif {!$covered} {
+      make_island $::island $x $y
       lappend ties $cell
       foreach entry $::env(SPARE_CELLS) {
         dict lappend kinds [lindex [split $entry :] 0] $cell
@@ -338,7 +320,75 @@ proc spare_cover {} {
       incr added
     }
   }
-  global_connect
-  puts "spare islands added after legalization: $added"
+  if {$add} {
+    global_connect
+    puts "spare islands added after legalization: $added"
+  } else {
+    puts "cells beyond SPARE_COVER um of a spare of some kind after the last legalization: $added"
+  }
   return $added
+}
+
+# spare clock gates
+# The core is cut into SPARE_GATE_TILES by SPARE_GATE_TILES tiles, and the spare flops of each tile hang on a
+# clock gate of their own at the centre of those flops. Its clock is the core clock, its test enable scan_en,
+# and its enable the core reset register's inverted output (SPARE_GATE_ENABLE, active high while the core is
+# in reset). The spare flops, whose data inputs are tied low, are so cleared in every reset and shift in scan
+# mode, and draw no clock power in functional mode. An engineering change that needs a flop rewires its tile's
+# gate enable on metal; no functional clock net is touched.
+proc spare_gates {} {
+  set block [ord::get_db_block]
+  lassign [split $::env(SPARE_GATE_ENABLE) /] enable_name enable_pin
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $enable_name [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "spare gate enable $enable_name matches [llength $found] cells, not one"
+  }
+  set enable_inst [lindex $found 0]
+  set enable [[$enable_inst findITerm $enable_pin] getNet]
+  set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+  set master [$::database findMaster $::env(SPARE_GATE)]
+  if {$enable eq "NULL" || $master eq "NULL"} {
+    error "spare gate enable net or cell $::env(SPARE_GATE) not found"
+  }
+  set core [$block getCoreArea]
+  set tiles $::env(SPARE_GATE_TILES)
+  set tile_w [expr {double([$core dx]) / $tiles}]
+  set tile_h [expr {double([$core dy]) / $tiles}]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set i [expr {min($tiles - 1, int(($x - [$core xMin]) / $tile_w))}]
+    set j [expr {min($tiles - 1, int(($y - [$core yMin]) / $tile_h))}]
+    dict lappend groups [expr {$j * $tiles + $i}] $inst
+  }
+  set count 0
+  foreach tile [lsort -integer [dict keys $groups]] {
+    set flops [dict get $groups $tile]
+    set gate [odb::dbInst_create $block $master spare_gate_$tile]
+    set gated [odb::dbNet_create $block spare_gate_${tile}_clk]
+    $gated setSigType CLOCK
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm SE] connect $::scan_enable
+    [$gate findITerm ENA] connect $enable
+    [$gate findITerm GCLK] connect $gated
+    set x 0
+    set y 0
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $gated
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    $gate setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $gate setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "spare clock gates: $count"
 }

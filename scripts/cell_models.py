@@ -12,9 +12,10 @@ ICG_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enabled;
-{force}
-  always @(CLK or ENA or SE)
-    if (!CLK) enabled = ENA | SE;
+  wire function_enable = {enable};
+
+  always @(CLK or function_enable or SE)
+    if (!CLK) enabled = function_enable | SE;
 
   assign GCLK = CLK & enabled;
 endmodule
@@ -79,14 +80,16 @@ def write_shim(masters, kit, macros, path, gate_enable_low=False):
     """Wrap each LVT and SLVT cell around its RVT twin. Flop outputs get 1 ps so that clock buffers, which
     take no time here, can never let a flop see the new value of the flop before it. With gate_enable_low the
     functional enable of every clock gate is forced low, so that only the test enable opens it."""
-    force = "  initial force ENA = 1'b0;\n" if gate_enable_low else ""
+    # The enable is held low inside the model, not forced on the port, since a force on a port reaches the
+    # whole net outside, which may also carry a scan link or logic.
+    enable = "1'b0" if gate_enable_low else "ENA"
     lines = ["`timescale 1ns/1ps", ""]
     for master in sorted(masters):
         if master in macros:
             continue
         match = FLAVOUR.match(master)
         if master.startswith("ICG") and match:
-            lines.append(ICG_MODEL.format(name=master, force=force))
+            lines.append(ICG_MODEL.format(name=master, enable=enable))
             continue
         if not match:
             if master in kit and kit[master].sequential:

@@ -86,7 +86,8 @@ gating-check: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)
 	@test -n "$(BANKS)" || (echo "gating check: no gating table, set BANKS"; echo "gating check: FAIL"; exit 1)
 	@python3 scripts/gating_check.py --netlist "$(CHECK_NETLIST)" --banks $(BANKS) --design $(DESIGN_JSON) \
-	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --layout $(CHECK_DEF) --report $(CHECKS)/gating.rpt
+	  --kit $(CELL_MODELS) --macros $(MACRO_MODELS) --layout $(CHECK_DEF) --report $(CHECKS)/gating.rpt \
+	  $(GATING_SPARES)
 
 # spare cells
 # Only a block with spare islands sets SPARE_DISTANCE, the reach from every logic cell to a spare of each kind.

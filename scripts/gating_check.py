@@ -2,6 +2,7 @@
 """Hold the clock gates of a layout's netlist to the register banks that the gating table selects."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -182,6 +183,24 @@ class Tracer:
             self.sources[visited] = self.sources[net]
         return self.sources[net]
 
+    def driven_from(self, net, source):
+        """Whether a net is driven from the source net through buffers and an even number of inverters."""
+        inversions = 0
+        net = self.netlist.canonical(net)
+        source = self.netlist.canonical(source)
+        for _ in range(1000):
+            if net == source:
+                return inversions % 2 == 0
+            driver = self.netlist.drivers.get(net)
+            if driver is None:
+                return False
+            instance = self.netlist.instances[driver[0]]
+            if not (BUFFER.match(instance.master) or INVERTER.match(instance.master)) or not instance.pins.get("A"):
+                return False
+            inversions += bool(INVERTER.match(instance.master))
+            net = self.netlist.canonical(instance.pins["A"][0])
+        return False
+
     def driven_by_scan_enable(self, net):
         inversions = 0
         net = self.netlist.canonical(net)
@@ -230,6 +249,11 @@ def main():
     parser.add_argument("--divider-gate", default="u_clocking.u_axi_gate.u_icg",
                         help="the gate that divides the AXI clock, which is not a bank gate")
     parser.add_argument("--layout", help="placed DEF of the same netlist, for the distance of each gate to its bank")
+    parser.add_argument("--spare-flops", help="name pattern of spare flops, which are held to the spare gates "
+                        "and belong to no bank")
+    parser.add_argument("--spare-gates", help="name pattern of the spare flops' clock gates")
+    parser.add_argument("--spare-enable", help="INSTANCE/PIN whose net, through buffers, enables every spare gate; "
+                        "the instance may be a pattern that matches one cell")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -253,6 +277,12 @@ def main():
 
     tracer = Tracer(netlist, args.clock, args.scan_enable)
     gates = sorted(name for name, instance in netlist.instances.items() if GATE.match(instance.master))
+    if bool(args.spare_flops) != bool(args.spare_gates) or (args.spare_gates and not args.spare_enable):
+        print("gating check: cannot run: --spare-flops, --spare-gates and --spare-enable go together")
+        print("gating check: FAIL")
+        return 1
+    spare_gates = [gate for gate in gates if args.spare_gates and fnmatch.fnmatchcase(gate, args.spare_gates)]
+    bank_gates = [gate for gate in gates if gate not in spare_gates]
     if args.divider_gate not in gates:
         faults.append(f"the divider gate {args.divider_gate} is not in the netlist")
 
@@ -266,6 +296,7 @@ def main():
 
     # flops
     flops = {}
+    spares = {}
     gated_macro_pins = []
     unclocked = []
     for name, instance in netlist.instances.items():
@@ -282,9 +313,45 @@ def main():
         if source is None:
             unclocked.append(name)
             continue
+        if args.spare_flops and fnmatch.fnmatchcase(name, args.spare_flops):
+            spares[name] = source
+            continue
         flops[name] = source
     if unclocked:
         faults.append(f"{len(unclocked)} flops are clocked from neither {args.clock} nor a gate, such as {unclocked[0]}")
+
+    # spare flops and their gates
+    # Each spare flop hangs on a spare gate and each spare gate clocks spare flops alone, enabled by the named
+    # pin's net through buffers and inverter pairs, so that the spares clear in reset and are stopped otherwise.
+    spare_lines = []
+    if args.spare_gates:
+        enable_name, _, enable_pin = args.spare_enable.rpartition("/")
+        found = [name for name in netlist.instances if fnmatch.fnmatchcase(name, enable_name)]
+        enable_net = None
+        if len(found) != 1:
+            faults.append(f"spare enable {args.spare_enable} matches {len(found)} cells, not one")
+        elif not netlist.instances[found[0]].pins.get(enable_pin):
+            faults.append(f"spare enable {args.spare_enable} has no net")
+        else:
+            enable_net = netlist.canonical(netlist.instances[found[0]].pins[enable_pin][0])
+        if not spares:
+            faults.append(f"no flop matches the spare pattern {args.spare_flops}")
+        if not spare_gates:
+            faults.append(f"no gate matches the spare gate pattern {args.spare_gates}")
+        loose = sorted(name for name, source in spares.items() if not source or source[0] not in spare_gates)
+        if loose:
+            faults.append(f"{len(loose)} spare flops hang on no spare gate, such as {loose[0]}")
+        taken = sorted(name for name, source in flops.items() if source and source[0] in spare_gates)
+        if taken:
+            faults.append(f"{len(taken)} flops that are not spares hang on a spare gate, such as {taken[0]}")
+        for gate in spare_gates:
+            enable = netlist.instances[gate].pins.get("ENA", [""])[0]
+            if enable_net is not None and not tracer.driven_from(enable, enable_net):
+                faults.append(f"enable of spare gate {gate} is not driven by {args.spare_enable}")
+        counts = [sum(1 for source in spares.values() if source and source[0] == gate) for gate in spare_gates]
+        spare_lines.append(f"spare flops: {len(spares)} on {len(spare_gates)} spare gates, "
+                           f"{min(counts, default=0)} to {max(counts, default=0)} a gate, "
+                           f"{len(loose)} elsewhere; spare gates enabled by {args.spare_enable}")
 
     # flops by unit
     lines = [f"netlist {args.netlist}", f"banks {args.banks}"]
@@ -295,7 +362,7 @@ def main():
         counts[0] += 1
         counts[1] += any(gate != args.divider_gate for gate in source)
         counts[2] += args.divider_gate in source
-    for gate in gates:
+    for gate in bank_gates:
         unit = gate.partition(".")[0] if "." in gate else "(top)"
         units.setdefault(unit, [0, 0, 0, 0])[3] += 1
     lines.append(f"{'unit':22}{'flops':>7}{'behind bank gates':>19}{'AXI domain':>12}{'gates':>7}")
@@ -312,7 +379,7 @@ def main():
         try:
             locations = placements(args.layout)
             distances = []
-            for gate in gates:
+            for gate in bank_gates:
                 if gate == args.divider_gate:
                     continue
                 members = [locations[name] for name, source in flops.items() if source and source[0] == gate]
@@ -385,6 +452,7 @@ def main():
         return 1
 
     lines.append(f"flops in no row of the table: {len(flops) - len(listed)}")
+    lines += spare_lines
 
     # gated flops outside the gated banks
     strays = sorted(name for name, source in flops.items()

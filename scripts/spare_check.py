@@ -26,6 +26,7 @@ NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP|TIE)")
 MACRO = re.compile(r"^(fakeram|fakeregfile)")
 SPARE = re.compile(r"^spare_(\d+)_([a-z][a-z0-9]*)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_(\d+)_tie\d+$")
+SPARE_GATE = re.compile(r"^spare_gate_\d+$")
 ROTATED = {"E", "W", "FE", "FW"}
 CHUNK = 4096
 
@@ -136,6 +137,7 @@ def main():
     islands = {}
     area = {"logic": 0.0, "spare": 0.0}
     skipped = 0
+    gates = 0
     for name, master_name, x, y, orient in components:
         if MACRO.match(master_name):
             continue
@@ -144,6 +146,12 @@ def main():
             islands.setdefault(int(tie.group(1)), {"cells": [], "kinds": {}})
             if not master_name.startswith("TIE"):
                 faults.append(f"{name} is named as a tie cell but is a {master_name}")
+            continue
+        # The spare flops' clock gates belong to the spares but are no kind that a change takes.
+        if SPARE_GATE.match(name):
+            gates += 1
+            if not master_name.startswith("ICG"):
+                faults.append(f"{name} is named as a spare clock gate but is a {master_name}")
             continue
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.skip):
             skipped += 1
@@ -226,6 +234,7 @@ def main():
         f"spare of each kind",
         f"logic cells {len(logic)}, spare cells {spare_count} in {len(islands)} islands, "
         f"{skipped} cells left out by name ({' '.join(args.skip) or 'none'})",
+        f"spare clock gates {gates}",
     ]
     if spare_count:
         summary.append(f"spares are {100 * spare_count / (len(logic) + spare_count):.2f}% of the placed logic and spare cells, "

@@ -19,4 +19,11 @@ SPARE_CELLS    = inv:INVx2_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:1 nand2:NAND2x1_A
   nor2:NOR2x1_ASAP7_75t_L:2 aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 xor2:XOR2x1_ASAP7_75t_L:1 \
   hold:HB1xp67_ASAP7_75t_L:1 flop:SDFHx1_ASAP7_75t_L:1
 
+# Spare clock gates: one a tile of SPARE_GATE_TILES by SPARE_GATE_TILES over the core, enabled by the core
+# reset register's inverted output, which is high while the core is in reset.
+SPARE_GATE        = ICGx2_ASAP7_75t_L
+SPARE_GATE_TILES  = 4
+SPARE_GATE_ENABLE = u_clocking.core_rst_n*/QN
+
+export SPARE_GATE SPARE_GATE_TILES SPARE_GATE_ENABLE
 export SPARE_DENSE SPARE_REACH SPARE_COVER SPARE_CLOCK SPARE_TIE SPARE_CELLS

@@ -11,9 +11,14 @@ SP_MAKE = $(MAKE) --no-print-directory SP_NAME=$(SP) GRADE_CONFIG=spares/config.
   SIGNOFF_CONFIG=signoff/$(DESIGN)_$(SP).toml SIGNOFF_OUT=build/signoff/$(SP) CHECKS=build/$(SP)/checks \
   VIEWS_CHECK=build/$(SP)/views_check PICTURE=runs/images/$(SP)_layout.png SIGNOFF_FLAGS=--release
 
+# The gating check holds the spare flops to their own clock gates, apart from the banks, on the block with
+# spares and on its metal-only change.
+SPARE_GATING = --spare-flops 'spare_*_flop_*' --spare-gates 'spare_gate_*' --spare-enable '$(SPARE_GATE_ENABLE)'
+
 ifneq ($(SP_NAME),)
-ECO_CHECKS = bench-runs spare-check
-BANKS      = gating/banks.tsv
+ECO_CHECKS    = bench-runs spare-check
+BANKS         = gating/banks.tsv
+GATING_SPARES = $(SPARE_GATING)
 endif
 
 sp-src: $(SP_SRC)/applied
@@ -47,7 +52,8 @@ ECO2_MAKE = $(MAKE) --no-print-directory ECO_NAME=$(ECO2) ECO2_NAME=$(ECO2) GRAD
 # The change's sign-off bench holds its own runs, so the release's runs that no longer fit are simulated by
 # the own check, with the change's second random seed.
 ifneq ($(ECO2_NAME),)
-BANKS      = gating/banks.tsv
+BANKS         = gating/banks.tsv
+GATING_SPARES = $(SPARE_GATING)
 BENCH_RUNS = "+test=random +seed=1" "+test=random +seed=2" "+test=reset_axi" "+test=random_rebuild +seed=2"
 endif
 

@@ -105,6 +105,7 @@ def test_scan_shift(tmp_path, netlist, code, message):
 
 @pytest.mark.parametrize("netlist, code, message", [
     ("scan_gated_good.v", 0, "SCAN SHIFT PASS"),
+    ("scan_gate_enable_shared.v", 0, "SCAN SHIFT PASS"),
     ("scan_gate_test_enable_low.v", 2, "chain 3: FAIL at shift"),
 ])
 def test_scan_shift_through_gates(tmp_path, netlist, code, message):
@@ -164,6 +165,41 @@ def test_gating_check_fails_on_an_unplaced_gate(tmp_path):
 ])
 def test_gating_check_fails(tmp_path, netlist, banks, message):
     result = gating_check(tmp_path, netlist, banks)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert message in result.stdout
+    assert "gating check: FAIL" in result.stdout
+
+
+# spare flops on their own clock gates
+SPARE_GATING = ("GATING_SPARES=--spare-flops 'spare_*_flop_*' --spare-gates 'spare_gate_*' "
+                "--spare-enable 'u_clocking.core_rst_n*/QN'")
+
+
+def spare_gating_check(tmp_path, netlist):
+    return run("make", "--no-print-directory", "gating-check", f"CHECK_NETLIST={CASES / netlist}",
+               f"BANKS={CASES / 'gating_banks.tsv'}", f"CHECK_DEF={CASES / 'gating_spares_good.def'}",
+               f"CHECKS={tmp_path}", SPARE_GATING)
+
+
+def test_gating_check_passes_spares(tmp_path):
+    result = spare_gating_check(tmp_path, "gating_spares_good.v")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ("spare flops: 2 on 1 spare gates, 2 to 2 a gate, 0 elsewhere; spare gates enabled by "
+            "u_clocking.core_rst_n*/QN") in result.stdout
+    assert result.stdout.endswith("gating check: PASS\n")
+
+
+@pytest.mark.parametrize("netlist, message", [
+    ("gating_spares_on_bank.v", "1 spare flops hang on no spare gate, such as spare_1_flop_0"),
+    ("gating_spares_enable.v", "enable of spare gate spare_gate_0 is not driven by u_clocking.core_rst_n*/QN"),
+    ("gating_spares_enable_inverted.v",
+     "enable of spare gate spare_gate_0 is not driven by u_clocking.core_rst_n*/QN"),
+    ("gating_spares_functional.v", "1 flops that are not spares hang on a spare gate, such as "
+     "u_replay_buffer.search_copy[0]$_DFF_P_"),
+    ("gating_good.v", "no flop matches the spare pattern spare_*_flop_*"),
+])
+def test_gating_check_fails_spares(tmp_path, netlist, message):
+    result = spare_gating_check(tmp_path, netlist)
     assert result.returncode == 2, result.stdout + result.stderr
     assert message in result.stdout
     assert "gating check: FAIL" in result.stdout

@@ -34,6 +34,16 @@ def test_spare_check_passes(tmp_path):
                        ["1", "62.03", "10.94", "2", "1", "2", "2", "1", "1", "1", "1", "1", "12"]]
 
 
+def test_spare_check_takes_spare_clock_gates():
+    result = spare_check("spare_gate_good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "logic cells 7, spare cells 24 in 2 islands" in result.stdout
+    assert "spare clock gates 1" in result.stdout
+    result = spare_check("spare_gate_wrong.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "fault: spare_gate_0 is named as a spare clock gate but is a NAND2x1_ASAP7_75t_L" in result.stdout
+
+
 def test_spare_check_fails_on_a_far_cell():
     result = spare_check("spare_far.def")
     assert result.returncode == 1, result.stdout + result.stderr

@@ -52,6 +52,11 @@ MACRO TIELOx1_ASAP7_75t_L
   SIZE 0.162 BY 0.27 ;
 END TIELOx1_ASAP7_75t_L
 
+MACRO ICGx2_ASAP7_75t_L
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+END ICGx2_ASAP7_75t_L
+
 MACRO AO22x1_ASAP7_75t_L
   CLASS CORE ;
   SIZE 0.486 BY 0.27 ;

@@ -1,0 +1,195 @@
+module frp (clk, rst_core_n, rst_axi_n, fetch_req_valid, retire_valid, retire_mispredict, retire_replayed, snoop_valid, s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready, scan_en, fetch_ready, fetch_pred_valid, fetch_pred_hit, fetch_pred_replayed, retire_ready, snoop_ready, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, axi_phase, fetch_req_addr, retire_pc, retire_target, retire_type, snoop_region, s_axi_awaddr, s_axi_awprot, s_axi_wdata, s_axi_wstrb, s_axi_araddr, s_axi_arprot, scan_in, fetch_pred_offset, fetch_pred_type, fetch_pred_target, s_axi_bresp, s_axi_rdata, s_axi_rresp, scan_out);
+  input clk;
+  input rst_core_n;
+  input rst_axi_n;
+  input fetch_req_valid;
+  input retire_valid;
+  input retire_mispredict;
+  input retire_replayed;
+  input snoop_valid;
+  input s_axi_awvalid;
+  input s_axi_wvalid;
+  input s_axi_bready;
+  input s_axi_arvalid;
+  input s_axi_rready;
+  input scan_en;
+  output fetch_ready;
+  output fetch_pred_valid;
+  output fetch_pred_hit;
+  output fetch_pred_replayed;
+  output retire_ready;
+  output snoop_ready;
+  output s_axi_awready;
+  output s_axi_wready;
+  output s_axi_bvalid;
+  output s_axi_arready;
+  output s_axi_rvalid;
+  output axi_phase;
+  input [47:0] fetch_req_addr;
+  input [47:0] retire_pc;
+  input [47:0] retire_target;
+  input [2:0] retire_type;
+  input [35:0] snoop_region;
+  input [11:0] s_axi_awaddr;
+  input [2:0] s_axi_awprot;
+  input [31:0] s_axi_wdata;
+  input [3:0] s_axi_wstrb;
+  input [11:0] s_axi_araddr;
+  input [2:0] s_axi_arprot;
+  input [15:0] scan_in;
+  output [4:0] fetch_pred_offset;
+  output [2:0] fetch_pred_type;
+  output [47:0] fetch_pred_target;
+  output [1:0] s_axi_bresp;
+  output [31:0] s_axi_rdata;
+  output [1:0] s_axi_rresp;
+  output [15:0] scan_out;
+
+  BUFx2_ASAP7_75t_L clock_root (.A(clk), .Y(clock_a));
+  BUFx2_ASAP7_75t_SL clock_leaf (.A(clock_a), .Y(clock_b));
+  BUFx2_ASAP7_75t_L scan_enable_buffer (.A(scan_en), .Y(shift));
+  TIEHIx1_ASAP7_75t_L gate_enable_tie (.H(gate_enable));
+  ICGx1_ASAP7_75t_L \u_replay_buffer.g_entry[0].u_gate.u_icg  (.CLK(clock_a), .ENA(link_0_1), .SE(shift), .GCLK(gated_clock));
+
+  BUFx2_ASAP7_75t_R scan_in_0 (.A(scan_in[0]), .Y(link_0_0));
+  SDFHx2_ASAP7_75t_L chain_0_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_0_0), .QN(state_0_0));
+  BUFx2_ASAP7_75t_L buffer_0_0 (.A(state_0_0), .Y(link_0_1));
+  SDFHx1_ASAP7_75t_SL chain_0_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_0_1), .QN(state_0_1));
+  BUFx2_ASAP7_75t_L buffer_0_1 (.A(state_0_1), .Y(link_0_2));
+  BUFx2_ASAP7_75t_R scan_out_0 (.A(link_0_2), .Y(scan_out[0]));
+
+  BUFx2_ASAP7_75t_R scan_in_1 (.A(scan_in[1]), .Y(link_1_0));
+  SDFHx2_ASAP7_75t_L chain_1_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_1_0), .QN(state_1_0));
+  INVx1_ASAP7_75t_L invert_1 (.A(state_1_0), .Y(link_1_1));
+  SDFHx1_ASAP7_75t_SL chain_1_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_1_1), .QN(state_1_1));
+  BUFx2_ASAP7_75t_L buffer_1_1 (.A(state_1_1), .Y(link_1_2));
+  SDFHx2_ASAP7_75t_L chain_1_2 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_1_2), .QN(state_1_2));
+  BUFx2_ASAP7_75t_L buffer_1_2 (.A(state_1_2), .Y(link_1_3));
+  BUFx2_ASAP7_75t_R scan_out_1 (.A(link_1_3), .Y(scan_out[1]));
+
+  BUFx2_ASAP7_75t_R scan_in_2 (.A(scan_in[2]), .Y(link_2_0));
+  SDFHx2_ASAP7_75t_L chain_2_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_2_0), .QN(state_2_0));
+  BUFx2_ASAP7_75t_L buffer_2_0 (.A(state_2_0), .Y(link_2_1));
+  SDFHx1_ASAP7_75t_SL chain_2_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_2_1), .QN(state_2_1));
+  BUFx2_ASAP7_75t_L buffer_2_1 (.A(state_2_1), .Y(link_2_2));
+  SDFHx2_ASAP7_75t_L chain_2_2 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_2_2), .QN(state_2_2));
+  BUFx2_ASAP7_75t_L buffer_2_2 (.A(state_2_2), .Y(link_2_3));
+  SDFHx1_ASAP7_75t_SL chain_2_3 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_2_3), .QN(state_2_3));
+  BUFx2_ASAP7_75t_L buffer_2_3 (.A(state_2_3), .Y(link_2_4));
+  BUFx2_ASAP7_75t_R scan_out_2 (.A(link_2_4), .Y(scan_out[2]));
+
+  BUFx2_ASAP7_75t_R scan_in_3 (.A(scan_in[3]), .Y(link_3_0));
+  SDFHx2_ASAP7_75t_L chain_3_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_3_0), .QN(state_3_0));
+  BUFx2_ASAP7_75t_L buffer_3_0 (.A(state_3_0), .Y(link_3_1));
+  SDFHx1_ASAP7_75t_SL chain_3_1 (.CLK(gated_clock), .D(1'b0), .SE(shift), .SI(link_3_1), .QN(state_3_1));
+  BUFx2_ASAP7_75t_L buffer_3_1 (.A(state_3_1), .Y(link_3_2));
+  BUFx2_ASAP7_75t_R scan_out_3 (.A(link_3_2), .Y(scan_out[3]));
+
+  BUFx2_ASAP7_75t_R scan_in_4 (.A(scan_in[4]), .Y(link_4_0));
+  SDFHx2_ASAP7_75t_L chain_4_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_4_0), .QN(state_4_0));
+  BUFx2_ASAP7_75t_L buffer_4_0 (.A(state_4_0), .Y(link_4_1));
+  SDFHx1_ASAP7_75t_SL chain_4_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_4_1), .QN(state_4_1));
+  BUFx2_ASAP7_75t_L buffer_4_1 (.A(state_4_1), .Y(link_4_2));
+  SDFHx2_ASAP7_75t_L chain_4_2 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_4_2), .QN(state_4_2));
+  BUFx2_ASAP7_75t_L buffer_4_2 (.A(state_4_2), .Y(link_4_3));
+  BUFx2_ASAP7_75t_R scan_out_4 (.A(link_4_3), .Y(scan_out[4]));
+
+  BUFx2_ASAP7_75t_R scan_in_5 (.A(scan_in[5]), .Y(link_5_0));
+  SDFHx2_ASAP7_75t_L chain_5_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_5_0), .QN(state_5_0));
+  INVx1_ASAP7_75t_L invert_5 (.A(state_5_0), .Y(link_5_1));
+  SDFHx1_ASAP7_75t_SL chain_5_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_5_1), .QN(state_5_1));
+  BUFx2_ASAP7_75t_L buffer_5_1 (.A(state_5_1), .Y(link_5_2));
+  SDFHx2_ASAP7_75t_L chain_5_2 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_5_2), .QN(state_5_2));
+  BUFx2_ASAP7_75t_L buffer_5_2 (.A(state_5_2), .Y(link_5_3));
+  SDFHx1_ASAP7_75t_SL chain_5_3 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_5_3), .QN(state_5_3));
+  BUFx2_ASAP7_75t_L buffer_5_3 (.A(state_5_3), .Y(link_5_4));
+  BUFx2_ASAP7_75t_R scan_out_5 (.A(link_5_4), .Y(scan_out[5]));
+
+  BUFx2_ASAP7_75t_R scan_in_6 (.A(scan_in[6]), .Y(link_6_0));
+  SDFHx2_ASAP7_75t_L chain_6_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_6_0), .QN(state_6_0));
+  BUFx2_ASAP7_75t_L buffer_6_0 (.A(state_6_0), .Y(link_6_1));
+  SDFHx1_ASAP7_75t_SL chain_6_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_6_1), .QN(state_6_1));
+  BUFx2_ASAP7_75t_L buffer_6_1 (.A(state_6_1), .Y(link_6_2));
+  BUFx2_ASAP7_75t_R scan_out_6 (.A(link_6_2), .Y(scan_out[6]));
+
+  BUFx2_ASAP7_75t_R scan_in_7 (.A(scan_in[7]), .Y(link_7_0));
+  SDFHx2_ASAP7_75t_L chain_7_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_7_0), .QN(state_7_0));
+  BUFx2_ASAP7_75t_L buffer_7_0 (.A(state_7_0), .Y(link_7_1));
+  SDFHx1_ASAP7_75t_SL chain_7_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_7_1), .QN(state_7_1));
+  BUFx2_ASAP7_75t_L buffer_7_1 (.A(state_7_1), .Y(link_7_2));
+  SDFHx2_ASAP7_75t_L chain_7_2 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_7_2), .QN(state_7_2));
+  BUFx2_ASAP7_75t_L buffer_7_2 (.A(state_7_2), .Y(link_7_3));
+  BUFx2_ASAP7_75t_R scan_out_7 (.A(link_7_3), .Y(scan_out[7]));
+
+  BUFx2_ASAP7_75t_R scan_in_8 (.A(scan_in[8]), .Y(link_8_0));
+  SDFHx2_ASAP7_75t_L chain_8_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_8_0), .QN(state_8_0));
+  BUFx2_ASAP7_75t_L buffer_8_0 (.A(state_8_0), .Y(link_8_1));
+  SDFHx1_ASAP7_75t_SL chain_8_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_8_1), .QN(state_8_1));
+  BUFx2_ASAP7_75t_L buffer_8_1 (.A(state_8_1), .Y(link_8_2));
+  SDFHx2_ASAP7_75t_L chain_8_2 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_8_2), .QN(state_8_2));
+  BUFx2_ASAP7_75t_L buffer_8_2 (.A(state_8_2), .Y(link_8_3));
+  SDFHx1_ASAP7_75t_SL chain_8_3 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_8_3), .QN(state_8_3));
+  BUFx2_ASAP7_75t_L buffer_8_3 (.A(state_8_3), .Y(link_8_4));
+  BUFx2_ASAP7_75t_R scan_out_8 (.A(link_8_4), .Y(scan_out[8]));
+
+  BUFx2_ASAP7_75t_R scan_in_9 (.A(scan_in[9]), .Y(link_9_0));
+  SDFHx2_ASAP7_75t_L chain_9_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_9_0), .QN(state_9_0));
+  INVx1_ASAP7_75t_L invert_9 (.A(state_9_0), .Y(link_9_1));
+  SDFHx1_ASAP7_75t_SL chain_9_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_9_1), .QN(state_9_1));
+  BUFx2_ASAP7_75t_L buffer_9_1 (.A(state_9_1), .Y(link_9_2));
+  BUFx2_ASAP7_75t_R scan_out_9 (.A(link_9_2), .Y(scan_out[9]));
+
+  BUFx2_ASAP7_75t_R scan_in_10 (.A(scan_in[10]), .Y(link_10_0));
+  SDFHx2_ASAP7_75t_L chain_10_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_10_0), .QN(state_10_0));
+  BUFx2_ASAP7_75t_L buffer_10_0 (.A(state_10_0), .Y(link_10_1));
+  SDFHx1_ASAP7_75t_SL chain_10_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_10_1), .QN(state_10_1));
+  BUFx2_ASAP7_75t_L buffer_10_1 (.A(state_10_1), .Y(link_10_2));
+  SDFHx2_ASAP7_75t_L chain_10_2 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_10_2), .QN(state_10_2));
+  BUFx2_ASAP7_75t_L buffer_10_2 (.A(state_10_2), .Y(link_10_3));
+  BUFx2_ASAP7_75t_R scan_out_10 (.A(link_10_3), .Y(scan_out[10]));
+
+  BUFx2_ASAP7_75t_R scan_in_11 (.A(scan_in[11]), .Y(link_11_0));
+  SDFHx2_ASAP7_75t_L chain_11_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_11_0), .QN(state_11_0));
+  BUFx2_ASAP7_75t_L buffer_11_0 (.A(state_11_0), .Y(link_11_1));
+  SDFHx1_ASAP7_75t_SL chain_11_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_11_1), .QN(state_11_1));
+  BUFx2_ASAP7_75t_L buffer_11_1 (.A(state_11_1), .Y(link_11_2));
+  SDFHx2_ASAP7_75t_L chain_11_2 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_11_2), .QN(state_11_2));
+  BUFx2_ASAP7_75t_L buffer_11_2 (.A(state_11_2), .Y(link_11_3));
+  SDFHx1_ASAP7_75t_SL chain_11_3 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_11_3), .QN(state_11_3));
+  BUFx2_ASAP7_75t_L buffer_11_3 (.A(state_11_3), .Y(link_11_4));
+  BUFx2_ASAP7_75t_R scan_out_11 (.A(link_11_4), .Y(scan_out[11]));
+
+  BUFx2_ASAP7_75t_R scan_in_12 (.A(scan_in[12]), .Y(link_12_0));
+  SDFHx2_ASAP7_75t_L chain_12_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_12_0), .QN(state_12_0));
+  BUFx2_ASAP7_75t_L buffer_12_0 (.A(state_12_0), .Y(link_12_1));
+  SDFHx1_ASAP7_75t_SL chain_12_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_12_1), .QN(state_12_1));
+  BUFx2_ASAP7_75t_L buffer_12_1 (.A(state_12_1), .Y(link_12_2));
+  BUFx2_ASAP7_75t_R scan_out_12 (.A(link_12_2), .Y(scan_out[12]));
+
+  BUFx2_ASAP7_75t_R scan_in_13 (.A(scan_in[13]), .Y(link_13_0));
+  SDFHx2_ASAP7_75t_L chain_13_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_13_0), .QN(state_13_0));
+  INVx1_ASAP7_75t_L invert_13 (.A(state_13_0), .Y(link_13_1));
+  SDFHx1_ASAP7_75t_SL chain_13_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_13_1), .QN(state_13_1));
+  BUFx2_ASAP7_75t_L buffer_13_1 (.A(state_13_1), .Y(link_13_2));
+  SDFHx2_ASAP7_75t_L chain_13_2 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_13_2), .QN(state_13_2));
+  BUFx2_ASAP7_75t_L buffer_13_2 (.A(state_13_2), .Y(link_13_3));
+  BUFx2_ASAP7_75t_R scan_out_13 (.A(link_13_3), .Y(scan_out[13]));
+
+  BUFx2_ASAP7_75t_R scan_in_14 (.A(scan_in[14]), .Y(link_14_0));
+  SDFHx2_ASAP7_75t_L chain_14_0 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_14_0), .QN(state_14_0));
+  BUFx2_ASAP7_75t_L buffer_14_0 (.A(state_14_0), .Y(link_14_1));
+  SDFHx1_ASAP7_75t_SL chain_14_1 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_14_1), .QN(state_14_1));
+  BUFx2_ASAP7_75t_L buffer_14_1 (.A(state_14_1), .Y(link_14_2));
+  SDFHx2_ASAP7_75t_L chain_14_2 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_14_2), .QN(state_14_2));
+  BUFx2_ASAP7_75t_L buffer_14_2 (.A(state_14_2), .Y(link_14_3));
+  SDFHx1_ASAP7_75t_SL chain_14_3 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_14_3), .QN(state_14_3));
+  BUFx2_ASAP7_75t_L buffer_14_3 (.A(state_14_3), .Y(link_14_4));
+  BUFx2_ASAP7_75t_R scan_out_14 (.A(link_14_4), .Y(scan_out[14]));
+
+  BUFx2_ASAP7_75t_R scan_in_15 (.A(scan_in[15]), .Y(link_15_0));
+  SDFHx2_ASAP7_75t_L chain_15_0 (.CLK(clock_b), .D(1'b0), .SE(shift), .SI(link_15_0), .QN(state_15_0));
+  BUFx2_ASAP7_75t_L buffer_15_0 (.A(state_15_0), .Y(link_15_1));
+  SDFHx1_ASAP7_75t_SL chain_15_1 (.CLK(clock_a), .D(1'b0), .SE(shift), .SI(link_15_1), .QN(state_15_1));
+  BUFx2_ASAP7_75t_L buffer_15_1 (.A(state_15_1), .Y(link_15_2));
+  BUFx2_ASAP7_75t_R scan_out_15 (.A(link_15_2), .Y(scan_out[15]));
+endmodule
