@@ -67,3 +67,20 @@ frp_eco1,setup_slack_ns,0.149611
 frp_eco1,synth_cells,49059
 frp_eco1,timed_endpoints,42216
 frp_eco1,wire_length_um,634840
+frp_sp,bench_lookup_latency_cycles,4
+frp_sp,bench_lookup_rate_pct,100
+frp_sp,bench_replay_latency_cycles,6
+frp_sp,bench_retire_rate_pct,100
+frp_sp,cell_area_um2,6896.69
+frp_sp,core_area_um2,54798.1
+frp_sp,die_area_um2,54798.1
+frp_sp,excepted_endpoints,176
+frp_sp,exceptions,4
+frp_sp,hold_slack_ns,0.009085
+frp_sp,multicycles,3
+frp_sp,period_ns,1.25
+frp_sp,power_mw,82.49
+frp_sp,setup_slack_ns,0.096462
+frp_sp,synth_cells,38947
+frp_sp,timed_endpoints,42700
+frp_sp,wire_length_um,694408
