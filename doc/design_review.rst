@@ -215,13 +215,18 @@ the reference model by its own tests.
        cover round are made after scan stitching with D, SE and SI tied low (two on the block with spares), so
        their flops are on no chain, while the plan says that every spare flop is stitched.
      - serious
-     - Not fixed. The plan should list every sink of both leaf nets under ``except``, take a flop for another
-       clock only where both leaf nets lie within M1 to M5, and either stitch the flops of the cover round or
-       state that they are not on a chain.
-     - No test; open. ``make sp-scan-shift`` shifts only the stitched chains, and the change's sign-off
-       (``make eco2-signoff-level``) freezes the clock tree with no ``except`` because release 1.4's change
-       takes no flop.
-     - open
+     - Fixed for the core clock. The spare flops now hang on 15 spare clock gates, one a tile, enabled by the
+       core reset register and by ``scan_en``, so every spare flop clears in reset and has a known state. A
+       change that needs a core-clock flop rewires its tile gate's enable on M1 to M5 and touches no clock net
+       of the functional flops, so the frozen clock tree needs no exception. The cover rounds now run before the
+       spare gates and scan stitching, so every spare flop is on a chain. A flop for the AXI clock still needs its
+       clock pin moved to a leaf net of that clock, with every sink of both nets under ``except``; the plan does
+       not yet say so.
+     - ``make sp-gating-check`` (every spare flop on a spare gate, every spare gate enabled by the reset
+       register; shown failing on four bad netlists in the tests), ``make sp-scan-shift`` and
+       ``make sp-check-floorplan`` (all 9,153 scan flops, the 118 spare flops among them, on 16 chains), on the
+       layout of e602907. A change that takes a flop was not run; the AXI case: no test.
+     - open: AXI-clock flop only
    * - S6
      - Release 1.1's change, mapped onto islands, needs four hold cells and two ``BUFx2``. An island holds one
        ``HB1xp67`` and one ``BUFx2``, so the hold cells alone take four islands, against the two or three that
@@ -255,8 +260,8 @@ the reference model by its own tests.
    * - S8
      - A spare has an open input in the four-state run. Every gate input of an island hangs on its ``TIELOx1``
        and every output is open. The island script leaves the SI pin of a stitched flop open, and the stitching
-       that follows joins it. The tie cells drive 0, so every spare gate output is known. A spare flop stays
-       unknown until its bank gate first opens, but it drives nothing, and the four-state run watches only the
+       that follows joins it. The tie cells drive 0, so every spare gate output is known. A spare flop is
+       cleared in every reset by its spare clock gate and drives nothing, and the four-state run watches only the
        latches and gated clocks of the clock gates and the control outputs, so it reports nothing. An input left
        open by a faulty island, or by a change that detaches a pin from the tie net and joins it nowhere, gives an
        unknown at an open output and passes in the same way. The spare check reads only the names, masters and

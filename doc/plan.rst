@@ -1304,15 +1304,20 @@ change is a term on the footprint store's tag check: the valid bit that the clos
 ``valid & !(close & confidence < threshold)``, one ``AOI21`` with up to two inverters, since the replay unit
 already forms ``confidence >= threshold`` from the same register bits.
 
-A spare flop is a scan flop with D tied low and SE on ``scan_en``. Its clock is the gated clock of the nearest
-bank gate on the core clock, so that it draws clock power only in that bank's enabled cycles (14.9% on average
-over the workload, against every cycle on the free-running clock), and the tree builder reaches it from a gate
-that lies near it. It is stitched into a scan chain with the other flops of its area. A change inside that bank
-uses it as it stands and rewires only D and QN. A change that needs a flop on another clock, the free-running
-core clock or the AXI clock, moves the flop's clock pin to the nearest leaf net of that clock on M1 to M5; the
-change's sign-off then lists that one sink under ``except`` of the frozen clock tree, and its timing at both
-corners shows the skew that the new sink sees. The flops are left free for the tree builder, and the gates and
-tie nets are kept from repair.
+A spare flop is a scan flop with D tied low and SE on ``scan_en``, stitched into a scan chain with the other
+flops of its area. Its clock comes from a spare clock gate: the core is cut into four by four tiles, and the
+spare flops of each tile hang on one ``ICGx2`` at their centre (``SPARE_GATE_TILES`` in ``spares/config.mk``),
+whose clock is the core clock, whose test enable is ``scan_en`` and whose enable is the inverted output of the
+core reset register, high while the core is in reset. A spare flop is thus cleared in every reset, shifts with
+its chain, and draws no clock power in functional mode; the tree builder reaches each gate as one sink and
+balances the short subtree behind it with the banks. A change that needs a flop takes one from a nearby island
+and rewires its tile gate's enable on M1 to M5: to the change's own enable, or to a constant one from a spare
+inverter on the island's tie cell. The flop then runs on its subtree as the tree builder balanced it, and no
+clock net of the functional flops is cut or tapped, so the frozen clock tree needs no exception for it. Every
+spare flop of that tile is clocked from then on, which costs about 1.3 uW a flop and loads no functional net.
+The flops and the gates are left free for the tree builder, and the gates and tie nets of the islands are kept
+from repair. The gating check holds every spare flop to a spare gate, every spare gate to spare flops alone,
+and every spare gate's enable to the reset register's output.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
@@ -1334,26 +1339,30 @@ nearest to the point, and a point whose diamond holds more than 1.5 times the me
 second island near the centre of its logic, because a dense area holds the long cones that most changes touch.
 Free rows count, sampled every 4 um on every fourth row, because the port, clock, repair and hold buffers come
 later, also where global placement left no logic. Each island stands in two rows, so that it fits between
-macros. Legalization moves islands, so after it every cell further than 21 um from a spare of some kind gets an
-island of its own, in up to three rounds (``SPARE_COVER``). The 8 um between the lattice's 20 um and the limit
+macros. Legalization moves islands, so after the first legalization every cell further than 21 um from a spare
+of some kind gets an island of its own, in up to three rounds (``SPARE_COVER``). The rounds run before the spare
+clock gates and scan stitching, so that their flops are clocked and stitched like the rest, and every signal pin
+counts as a cell in them, because the port buffers come later and stand beside their pins. The 8 um between the lattice's 20 um and the limit
 of 28 um are for the island's own width, the row sampling and legalization. The spare check leaves out the clock
 tree's buffers by name, because the frozen tree keeps them from any change.
 
-On the block with spares the rule gives 116 islands, 2 of them from the cover round, about 1,400 spares or 2.8%
-of the placed cells, near the usual one to three per cent. Each island holds enough for a change of ten to
+On the block with spares the rule gives 118 islands, 2 of them from the cover rounds, 1,416 spares or 2.8%
+of the placed cells (``runs/sp_closure.rst``; the furthest logic cell lies 20.8 um from a spare of its kind), near the usual one to three per cent. Each island holds enough for a change of ten to
 fifteen gates, as release 1.1's was. An earlier rule on a 24 um grid of tiles gave 101 islands on release 1.3's
 placement, but left cells beyond 28 um after legalization on the first layouts with spares, and was replaced.
 
 Wiring
 ~~~~~~
 
-``flow/spares.tcl`` inserts the islands after global placement, ahead of scan stitching, port buffering and
-repair, and detailed placement then legalizes them with the rest. Every gate input is tied to its island's
+``flow/spares.tcl`` inserts the islands after global placement, and detailed placement legalizes them with the
+rest ahead of the cover rounds, the spare clock gates, scan stitching, port buffering and repair. Every gate input is tied to its island's
 tie cell and every gate output is left open. The gates, tie cells and tie nets are dont_touch.
 
 The spares change little else. Their inputs are constant, so no path starts at a gate, and each spare flop
 starts and ends one scan link. Equivalence compares the registers of the RTL, and a spare flop has no
-functional load. Layout versus schematic sees them as cells of the netlist. They take about 1.4% of the cell
+functional load; since it clears in every reset and then holds, its next state is a constant that the proof
+decides. Behind a bank gate that never opens, a spare flop would keep its power-up value, and the proof left 30
+such flops undecided on an earlier layout. Layout versus schematic sees them as cells of the netlist. They take about 1.4% of the cell
 area, so utilization rises from 53.4% to about 54%. The own spare check measures the distances on every layout.
 
 Layers
@@ -1400,5 +1409,7 @@ includes the macros is an estimate.
 The goal was committed before the first layout with spares and is not changed. That first layout, with 118
 islands and each spare flop on the free-running clock, drew 82.79 mW: the spare flops took 0.12 mW themselves,
 and the clock tree 0.21 mW more than release 1.3's, since it had to reach 118 lone sinks spread over the whole
-core from the ungated part of the tree. The spare flops therefore hang on the nearest bank gate's clock, as
-above, and the figure of the layout signed off is in the record of the block with spares.
+core from the ungated part of the tree. A second layout hung each spare flop on the nearest bank gate's clock
+(82.548 mW), but left 30 spare flops undecided in equivalence. The spare flops therefore hang on spare clock
+gates, as above, which stop them outside reset and shift: the layout signed off draws 82.49 mW
+(``runs/sp_closure.rst``).

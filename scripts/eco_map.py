@@ -141,19 +141,19 @@ def read_layout(path):
 
 
 TEMPLATE = [
-    ("compare", "nand2", 0, {"A": "%below_a", "B": "%below_b"}, "Y", "confident_local"),
-    ("compare", "buf", 0, {"A": "@confident_local"}, "Y", "confident"),
-    ("cut", "nor2", 0, {"A": "close_n", "B": "@confident"}, "Y", "close_below"),
+    ("compare", "nand2", 0, {"A": "%below_a", "B": "%below_b"}, "Y", "confident"),
+    ("compare", "inv", 0, {"A": "@confident"}, "Y", "below"),
     ("cut", "inv", 0, {"A": "%match"}, "Y", "match_n"),
-    ("cut", "nor2", 1, {"A": "@match_n", "B": "@close_below"}, "Y", "match"),
+    ("cut", "aoi21", 0, {"A1": "close", "A2": "@below", "B": "@match_n"}, "Y", "match"),
 ]
 SPARE_INVERTER = ("cut", "inv", 1)
 
 
 def build_plan(layout, allowed, candidates, fixed, cut, prefix="eco2"):
     """Connections of the template on the islands nearest each end of the term. The compare end sits by the
-    replay unit's compare, whose small gates must not drive the way across, so a spare buffer drives it. The
-    cut end sits by the tag check. fixed names the nets that the template takes as they are, cut is the net
+    replay unit's compare, whose small gates must not drive the way across, so a spare inverter drives it. The
+    cut end sits by the tag check, where one AOI21 forms valid & !(close & below), the late below on its faster
+    A2 pin. fixed names the nets that the template takes as they are, cut is the net
     whose loads move to the new term."""
     components = layout["components"]
     nets = layout["nets"]
@@ -430,12 +430,12 @@ def main():
     plan = build_plan(layout, allowed, candidates, fixed, cut)
 
     # check the term by simulation: the new match equals the gate fed with the new valid bit
-    confident = ~(values[fixed["below_a"]] & values[fixed["below_b"]]) & mask
-    close_net = [pins["A"] for pins in plan["gates"].values() if pins.get("B") == "eco2_confident"][0]
+    below_new = values[fixed["below_a"]] & values[fixed["below_b"]] & mask
+    close_net = [pins["A1"] for pins in plan["gates"].values() if pins.get("A2") == "eco2_below"][0]
     close_value = values.get(close_net)
     if close_value is None:
         close_value = ~values[plan["gates"][[g for g in plan["gates"] if "_inv_1" in g][0]]["A"]] & mask
-    close_below = ~close_value & ~confident & mask
+    close_below = close_value & below_new & mask
     if (values[cut] & ~close_below & mask) != (values[cut] & ~(literals["close"] & below) & mask):
         raise SystemExit("eco map: the term does not match the change")
 
