@@ -67,6 +67,23 @@ frp_eco1,setup_slack_ns,0.149611
 frp_eco1,synth_cells,49059
 frp_eco1,timed_endpoints,42216
 frp_eco1,wire_length_um,634840
+frp_eco2,bench_lookup_latency_cycles,4
+frp_eco2,bench_lookup_rate_pct,100
+frp_eco2,bench_replay_latency_cycles,6
+frp_eco2,bench_retire_rate_pct,100
+frp_eco2,cell_area_um2,6896.69
+frp_eco2,core_area_um2,54798.1
+frp_eco2,die_area_um2,54798.1
+frp_eco2,excepted_endpoints,176
+frp_eco2,exceptions,4
+frp_eco2,hold_slack_ns,0.008753
+frp_eco2,multicycles,3
+frp_eco2,period_ns,1.25
+frp_eco2,power_mw,82.4903
+frp_eco2,setup_slack_ns,0.058647
+frp_eco2,synth_cells,38817
+frp_eco2,timed_endpoints,42700
+frp_eco2,wire_length_um,694545
 frp_sp,bench_lookup_latency_cycles,4
 frp_sp,bench_lookup_rate_pct,100
 frp_sp,bench_replay_latency_cycles,6
