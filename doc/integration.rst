@@ -554,3 +554,34 @@ picoseconds less, as for release 1.0. The block draws 82.44 mW over the workload
 1.1, of which 76.50 mW are the macros, an estimate. The drop is 0.92% on VDD and 1.49% on VSS with the
 specification's macro power, so the levels above it have 1.08 and 0.51 points left of the 2% per rail. The
 macro clocks are not gated. The 1 GHz grade of release 1.2 is not gated.
+
+Block with spare cells (release 1.4)
+------------------------------------
+
+Release 1.4 is the gated block of release 1.3 built anew with spare cells, and a metal-only change on it (run
+records *Block with spare cells: closure and sign-off* and *Metal-only change on the block with spare cells*).
+Its function is release 1.3's with the change of release 1.4 (*Interface and behaviour*); its ports, pin
+positions, outline and notch, macro positions, power grid and constraints are release 1.3's, and its abstract has
+the same pin shapes. ``make eco2-views`` writes the views of the changed block into ``build/eco2/flow/views/``
+with the same names as release 1.0's, and ``make sp-views`` those of the block before the change. The
+differences below are all that an integrator of release 1.4 has to take into account.
+
+- Spare cells: 118 islands of twelve cells each (inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2, a hold
+  cell and a scan flop) stand among the logic, 2.8% of the placed cells. Their inputs are tied low and their
+  outputs are open; the block draws 0.05 mW more than release 1.3. Four of them carry release 1.4's change.
+- Clocks: the block holds 125 clock gates, release 1.3's 110 and 15 spare clock gates, whose test enable is
+  ``scan_en`` like every other gate's. The Liberty condition on the gate's clock arc (*Known weaknesses*) now
+  touches all 125 in shift mode. The spare flops are on the scan chains, 572 or 573 flops a chain, and are cleared
+  in every reset. The tree is built anew: ``core_clk`` reaches its flops and macro clock pins between 238.4 and
+  284.0 ps at SS and between 144.5 and 176.4 ps at FF, ``axi_clk`` between 243.8 and 257.0 ps and between 153.3
+  and 164.1 ps; the macro clock pins, per pin in ``macro_clock_arrivals.tsv``, between 256.7 and 284.0 ps at SS
+  and between 160.3 and 176.4 ps at FF.
+- Timing and power: setup at SS is +58.6 ps on the change's own path (+96.5 ps before it), hold at FF +8.8 ps in
+  ``shift`` and +9.4 ps in ``func``. The block draws 82.49 mW over the workload, of which 76.50 mW are the macros,
+  an estimate. The drop is 0.91% on VDD and 1.48% on VSS.
+- Views: their SPEF is the router's extraction. On the changed block the views read +30.6 ps of setup at SS
+  against sign-off's +58.6 ps, on the change's path across the block, and hold within 0.7 ps; on the block
+  before the change, 10.5 ps less setup and within 0.4 ps in hold. An integrator who times the block flat with
+  sign-off's parasitics sees sign-off's figures.
+- A later metal-only change rewires spares on M1 to M5 and V1 to V4 and leaves V5 to M9, the clock trunks and the
+  power grid as they are; the block's pins, outline and abstract stay the same.

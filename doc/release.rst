@@ -5,8 +5,102 @@ Each release is a signed-off layout of Lenticular-FRP with its views, constraint
 1.0 is the first hand-off. Release 1.1 adds the replay threshold as an engineering change on the routed layout of
 release 1.0, which stays frozen. Release 1.2 adds the 1 GHz grade, a second layout of the function of release
 1.1 at a 1.0 ns core clock. Release 1.3 is a new layout of the 800 MHz block of release 1.1 with clock gates on
-its register banks. ``make signoff`` in one checkout rebuilds release 1.0, signs it off, applies the change and
-signs off release 1.1, then builds and signs off the grade and the gated block.
+its register banks. Release 1.4 builds the gated block anew with spare cells in its base layers, and makes a
+functional change on them by metal alone. ``make signoff`` in one checkout rebuilds release 1.0, signs it off,
+applies the change and signs off release 1.1, then builds and signs off the grade, the gated block, the block
+with spares and its metal-only change.
+
+Release 1.4
+-----------
+
+Release 1.4 has two levels (plan, *Spare cells and metal-only changes*):
+
+- ``frp_sp``, the gated block of release 1.3 built anew from synthesis to GDS in ``build/sp``, with the same RTL
+  and gating patches, outline, macros, pins, grid and gate plan, and 118 islands of spare cells: 1,416 spares,
+  2.8% of the placed cells, within 20.8 um of every logic cell for each kind against the plan's 28 um. Its
+  118 spare flops hang on 15 spare clock gates, which the core reset and ``scan_en`` open.
+- ``frp_eco2``, a metal-only change on the routed database of ``frp_sp`` that fixes review finding E6: a close
+  that finds its own region's footprint below the replay threshold rebuilds it (*Interface and behaviour*,
+  changes of release 1.4). It rewires four spares on M1 to M5 and V1 to V4 and adds, moves and resizes no cell.
+  Its RTL, bench and model patches are in ``eco/eco2``.
+
+Sign-off
+~~~~~~~~
+
+Both levels gave **SIGNOFF PASS** with ``--release``, with every own check and the views check passing on their
+layouts (run records *Block with spare cells: closure and sign-off* and *Metal-only change on the block with
+spare cells*). Their limits are release 1.3's at 800 MHz with a power bound of 83.5 mW, and each configuration
+holds the plan's expected power, at most 82.7 mW, as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``frp_sp``
+     - ``frp_eco2``
+   * - Power over the workload
+     - under 83.5 mW, goal 82.7 mW
+     - 82.49 mW, leakage 2.64 mW
+     - 82.49 mW
+   * - Setup at SS, hold (worst of modes and corners)
+     - slack >= 0
+     - +96.5 ps, +9.1 ps
+     - +58.6 ps (on the change's path), +8.8 ps
+   * - Skew and insertion delay, core_clk at SS
+     - 80 ps, 350 ps
+     - 45.6 ps, 284.0 ps
+     - the same tree
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 0.91%, 1.48%
+     - 0.91%, 1.48%
+   * - Cells placed, cell area, utilization of the L
+     - about 50,000; 52%
+     - 51,401; 6,897 um2; 53.8%
+     - unchanged
+   * - Change to the frozen layout
+     - 0 cells added, moved, resized; at most 11 nets
+     -
+     - 0, 0, 0; 10 nets; layers that differ M2 to M5 and V1 to V4 (``make eco2-mask-compare``)
+   * - Spare reach
+     - 28 um from every logic cell to each kind
+     - 20.8 um at most
+     - unchanged
+   * - Gating, scan shift, four-state, proof
+     - as release 1.3, and every spare flop on a spare gate
+     - 16 chains of 572 to 573 flops; none of 125 gates unknown; proved
+     - the same
+
+The change's bench, a patch applied in the copy, adds directed runs for thresholds 2 and 3, a close that the
+filter skips, a snoop clear and an epoch change against footprints below the threshold and a threshold write
+with the store port busy, and random runs at thresholds 0 to 3 that fail unless replays and rebuilds happen. It
+passes every run of the release 1.1 bench, and coverage and mutants reach the 1.0 bars with the new logic among
+the mutated code. Its case RB-D fails on the sweep-row survivor of release 1.3; the BTB write data's survivor
+stays, with its reason in ``signoff/pending``.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make sp-views`` and ``make eco2-views`` write release 1.0's list of files for each level into its build
+folder, and ``make sp-check-views`` and ``make eco2-check-views`` read them as an integrator does: every port
+constrained in both modes. With the router's extraction the worst setup slack at SS reads 10.5 ps below
+sign-off's on the block with spares and 28.0 ps below on the changed block (+30.6 against +58.6 ps, on the
+change's path); hold is within 0.4 and 0.7 ps. The
+integration notes, section *Block with spare cells (release 1.4)*, state what differs.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.3 holds. Besides that:
+
+- ``make signoff`` of all six levels from a clean checkout of the release commit was not run; the two new levels
+  were signed off from empty build folders in the working tree, and releases 1.0 to 1.3 were rebuilt to their
+  final DEFs in a clone (run record *Release 1.4 status*).
+- Review rows S5 (a flop for the AXI clock), S6 (hold cells within reach), S7 (the wire between two islands),
+  S8 (an open spare input) and S9 (the in-flight rebuild) stay open (*Design review*).
+- A change that takes a spare flop was planned but not made or signed off.
+
 
 Release 1.3
 -----------

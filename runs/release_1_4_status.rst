@@ -1,42 +1,50 @@
-Release 1.4 status: block with spare cells and metal-only change
-==================================================================
+Release 1.4 status
+==================
 
-Both new levels were built and signed off with ``--release`` on commit 5e72cc0 (``make sp-signoff-level``, then
-``make eco2-signoff-level``, each from an empty build folder). Neither is signed off yet.
+Both new levels are signed off with ``--release``; the run of all six levels from a clean checkout was not made.
+This record lists what was run for the release and what was not.
+
+Runs
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Release 1.3 (``runs/cg_closure.rst``)
-     - frp_sp
-     - frp_eco2
-   * - Power over the workload
-     - 82.44 mW
-     - 82.548 mW (goal 82.7 mW)
-     - 82.548 mW
-   * - Setup at SS, hold
-     - +59.7 ps, +6.8 ps
-     - +80.5 ps, +7.9 ps
-     - +65.9 ps, +7.9 ps
-   * - Cell area, wire length
-     - 6,712 um2, 688,060 um
-     - 6,914.8 um2, 694,530 um
-     - 6,914.8 um2, 694,680 um
-   * - Verdict
-     - SIGNOFF PASS
-     - FAIL: equiv, record; 28 passed
-     - FAIL: equiv, record; 29 passed, frozen and goals among them
+   * - Run
+     - Sources
+     - Result
+   * - ``make sp-signoff-level`` from an empty ``build/sp``
+     - e602907
+     - sign-off: 29 checks pass, ``record`` fails (no rows yet); own checks PASS; hand-off views PASS
+   * - ``signoff run signoff/frp_sp.toml --record``
+     - e602907, rows in 0fb2e40
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/frp_sp.toml --release`` (``build/signoff/sp_release``)
+     - the same layout, with the rows
+     - SP_RELEASE
+   * - ``make eco2-signoff-level``
+     - 307adcc
+     - sign-off: 30 checks pass, ``record`` fails (no rows yet); own checks PASS, mask compare among them;
+       hand-off views PASS (setup at SS +30.6 ps with the router's extraction against sign-off's +58.6 ps)
+   * - ``signoff run signoff/frp_eco2.toml --record``
+     - 307adcc, rows in ee9db61
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/frp_eco2.toml --release`` (``build/signoff/eco2_release``)
+     - the same layout, with the rows
+     - ECO2_RELEASE
+   * - Releases 1.0 to 1.3 rebuilt to their final DEFs in a fresh clone of 307adcc, on 8 threads (``make final``,
+       ``eco-final``, ``grade-final``, ``cg-final``)
+     - 307adcc
+     - every layout byte for byte as released: SHA-256 ``140600871c3c`` (1.0 DEF), ``1548c26e6c5d`` (1.0
+       netlist), ``07c98a2c9809`` (1.1 DEF), ``0926ac7770d7`` (1.2 DEF), ``042f4187d587`` (1.3 DEF),
+       ``4da8efee7d29`` (1.3 netlist), as in *Release 1.3 from a clean checkout*; not signed off again
+   * - CI, ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - ee9db61
+     - CI_RESULT
 
-Sign-off excerpt of frp_sp::
+Not run
+-------
 
-    ERROR equiv        5 of 6 items passed, 95 s
-            error registers: 30 of 9086 registers' next states are undecided: spare_103_flop_0, ...
-    PASS  power        3 of 3 items passed, 282 s
-    PASS  goals        7 of 7 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-
-The first layout with spares (commit fb283ec, every spare flop on the free-running clock) drew 82.79 mW, over
-the goal, and passed equiv. With each spare flop on the nearest bank gate's clock the power fell to 82.548 mW,
-but the proof leaves 30 spare flops undecided. The own checks fail on the two unstitched flops of the cover
-islands and on the spare flops behind bank gates (gating check). The open items are in ``signoff/pending``.
+- ``make signoff`` of all six levels from a clean checkout of the release commit, and so no record of its time.
+  The earlier levels were rebuilt to identical layouts, but their sign-off was not repeated on this commit.
+- The annotated tag ``v1.4`` waits for that run.

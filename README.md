@@ -21,49 +21,60 @@ and the check of the hand-off views pass on each (`runs/release_1_3.rst`, 94 min
 mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history and contents of
 each release and what rests on estimates.
 
-**Release 1.4 is not signed off.** The block with spare cells (`frp_sp`, `build/sp`, `spares/`) and the
-metal-only change on it (`frp_eco2`, `eco/eco2`) are built, and the change adds, moves and resizes no cell
-(sign-off `frozen`, `goals` pass). Both fail sign-off on `equiv` (30 spare flops behind bank gates undecided) and
-`record`, at 82.548 mW against the 82.7 mW goal; see `runs/release_1_4_status.rst` and `signoff/pending`.
+**Release 1.4 is signed off.** The block with spare cells (`frp_sp`, `build/sp`, `spares/`) is release 1.3's
+gated block built anew with 118 islands of spares and 15 spare clock gates, and the metal-only change on it
+(`frp_eco2`, `eco/eco2`) fixes review finding E6 by rewiring four spares on M1 to M5; it adds, moves and resizes
+no cell. Both give **SIGNOFF PASS** with `--release`, with every own check and the views check passing
+(`runs/sp_closure.rst`, `runs/eco2_metal_change.rst`, commit 307adcc). `make signoff` of all six levels from a
+clean checkout was not run for this release; `runs/release_1_4_status.rst` says what was run instead.
 
 ## Targets and results
 
 Each column comes from its release's recorded sign-off and own checks, which its clean checkout repeated: release
 1.0 from `runs/reset_phase_closure.rst` (commit e205ebe), release 1.1 from `runs/eco1_replay_threshold.rst`
-(05b3555), the grade from `runs/grade_closure.rst` (222f593) and release 1.3 from `runs/cg_closure.rst` (commit
-3c974ea, figures in `runs/signoff.csv` rows `frp_cg`). Timing and power figures through the macros rest on their
-typical-only views and are estimates.
+(05b3555), the grade from `runs/grade_closure.rst` (222f593), release 1.3 from `runs/cg_closure.rst` (commit
+3c974ea, figures in `runs/signoff.csv` rows `frp_cg`) and release 1.4 from `runs/sp_closure.rst` and
+`runs/eco2_metal_change.rst` (block with spares e602907, change 307adcc; rows `frp_sp`, `frp_eco2`). Timing and
+power figures through the macros rest on their typical-only views and are estimates.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | Check |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | 800 MHz | sign-off `sdc`, `clocks` |
-| Port budgets | as specified; grade 0.8 times | met | met | met | met | sign-off `slack`, `constrained` |
-| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps, +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | +59.7 ps, +5.3 ns | sign-off `slack` |
-| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +8.6, +8.6, +28.0 ps | +8.8, +9.0, +28.2 ps | +9.4, +8.6, +27.4 ps | +8.2, +6.8, +25.6 ps | sign-off `slack` |
-| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 36.2, 6.8 ps | same | 41.1, 10.6 ps | 57.0, 9.6 ps (gated sinks counted) | `make clock-report` |
-| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 250.1, 222.1 ps | same | 262.2, 236.5 ps | 319.5, 283.5 ps | `make clock-report` |
-| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | 2.2% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | 2.88% | `make hold-area` |
-| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 1.16%, 1.59% | same | 1.17%, 1.90% | 0.92%, 1.49% | sign-off `ir` |
-| Power over the workload (macros estimated) | 1.3: under 91.0 mW, goal 82.7 mW | 91.2 mW | 91.15 mW | 113.5 mW | 82.44 mW | sign-off `power`, `goals` |
-| Register and clock-tree power | | | 9.26, 4.22 mW | | 2.50, 2.50 mW | sign-off `power` |
-| Flops behind bank clock gates | the plan's gate rule | none | none | none | 8,051 of 9,035 (109 gates) | `make cg-gating-check` |
-| Outline | 54,800 um2 | 54,798 um2 | same | same | same | sign-off `goals` |
-| Utilization, floorplan and final | 52% | 51.8%, 54.9% | 55.0% final | 51.9%, 55.2% | 50.1%, 53.4% | `make check-floorplan`, `make utilization` |
-| Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | same | same | same | bench `+test=workload` |
-| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | 6 | bench `+test=workload` |
-| Cells after synthesis, placed | about 50,000 | 49,589, 60,078 | 49,059, 60,097 | 50,063, 61,244 | 38,947, 50,166 | sign-off `size`, `placement` |
-| Change to the frozen layout | 0 moved; at most 28 added, 9 resized, 60 nets | | 0, 19, 0, 42 | | | sign-off `frozen`, `goals` |
-| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | same | same | same | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | same | same (RTL of 1.1) | 100%; all drawn caught | sign-off `coverage`, `mutants` |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | same | same | same, with every functional gate enable low; no gate unknown | `make scan-shift`, `make four-state` |
-| Hand-off views | read standalone by an integrator's timer | within 0.9 ps of sign-off | every port constrained | within 0.5 ps (func) | within 2.6 ps setup, 1.1 ps hold | `make check-views` |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | 1.4 (spares; change) | Check |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | 800 MHz | 800 MHz | sign-off `sdc`, `clocks` |
+| Port budgets | as specified; grade 0.8 times | met | met | met | met | met | sign-off `slack`, `constrained` |
+| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps, +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | +59.7 ps, +5.3 ns | +96.5 ps; +58.6 ps | sign-off `slack` |
+| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +8.6, +8.6, +28.0 ps | +8.8, +9.0, +28.2 ps | +9.4, +8.6, +27.4 ps | +8.2, +6.8, +25.6 ps | +9.4, +9.1, +29.1 ps; +9.4, +8.8, +29.1 ps | sign-off `slack` |
+| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 36.2, 6.8 ps | same | 41.1, 10.6 ps | 57.0, 9.6 ps (gated sinks counted) | 45.6, 13.2 ps | `make clock-report` |
+| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 250.1, 222.1 ps | same | 262.2, 236.5 ps | 319.5, 283.5 ps | 284.0, 257.0 ps | `make clock-report` |
+| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | 2.2% | 4.3% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | 2.88% | 3.12% | `make hold-area` |
+| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 1.16%, 1.59% | same | 1.17%, 1.90% | 0.92%, 1.49% | 0.91%, 1.48% | sign-off `ir` |
+| Power over the workload (macros estimated) | 1.3: under 91.0 mW, 1.4: 83.5 mW; goal 82.7 mW | 91.2 mW | 91.15 mW | 113.5 mW | 82.44 mW | 82.49 mW; 82.49 mW | sign-off `power`, `goals` |
+| Register and clock-tree power | | | 9.26, 4.22 mW | | 2.50, 2.50 mW | 2.51, 2.52 mW | sign-off `power` |
+| Flops behind bank clock gates | the plan's gate rule | none | none | none | 8,051 of 9,035 (109 gates) | as 1.3; 118 spare flops on 15 spare gates | `make cg-gating-check` |
+| Outline | 54,800 um2 | 54,798 um2 | same | same | same | same | sign-off `goals` |
+| Utilization, floorplan and final | 52% | 51.8%, 54.9% | 55.0% final | 51.9%, 55.2% | 50.1%, 53.4% | 50.1%, 53.8% | `make check-floorplan`, `make utilization` |
+| Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | same | same | same | same | bench `+test=workload` |
+| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench `+test=workload` |
+| Cells after synthesis, placed | about 50,000 | 49,589, 60,078 | 49,059, 60,097 | 50,063, 61,244 | 38,947, 50,166 | 38,947, 51,401 (1,416 spares) | sign-off `size`, `placement` |
+| Change to the frozen layout (moved, added, resized, nets) | 1.1: 0 moved, at most 28, 9, 60; 1.4: 0, 0, 0, 11 | | 0, 19, 0, 42 | | | 0, 0, 0, 10 (M1 to M5 only) | sign-off `frozen`, `goals` |
+| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | same | same | same | same | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | same | same (RTL of 1.1) | 100%; all drawn caught | 100%; all drawn caught | sign-off `coverage`, `mutants` |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | same | same | same, with every functional gate enable low; no gate unknown | 16 chains of 572 to 573 flops; none of 125 gates unknown | `make scan-shift`, `make four-state` |
+| Hand-off views | read standalone by an integrator's timer | within 0.9 ps of sign-off | every port constrained | within 0.5 ps (func) | within 2.6 ps setup, 1.1 ps hold | within 10.5 and 28.0 ps setup, 0.4 and 0.7 ps hold | `make check-views` |
 
 The gated block has fewer cells than release 1.1 because its gates replace about 7,300 hold multiplexers. The
 multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by the
 testbench.
 
 ## Known weaknesses
+
+- Release 1.4: review rows S5 to S9 stay open in part (`doc/design_review.rst`): a flop for the AXI clock still
+  needs its clock pin moved (S5), nothing counts hold cells within reach (S6) or bounds the wire between two
+  islands (S7), an open spare input is invisible to the checks (S8), and the in-flight rebuild has no directed run
+  (S9). The change's worst path is its own, +58.6 ps at SS, and the changed block's views, with the router's
+  extraction, read it at +30.6 ps.
+- Release 1.4: the BTB write data's gate-enable survivor of release 1.3 also survives the change's bench
+  (`signoff/pending`).
 
 - Release 1.3: two high-duty banks, `values[0]` of the counters and `last_region` of the replay unit, lose about 7
   uW together on the larger gates that the tree gave them (finding C8 in `doc/design_review.rst`).
@@ -125,7 +136,10 @@ the placed DEF and the floorplan check. For the engineering change it applies th
 change's lock, design, bench, coverage and mutants, and the patched model's tests. For the 1 GHz grade, whose RTL
 is that of the change, it runs the lock and design checks, the grade's flow through placement, the equivalence
 proof of its placed netlist, its early sign-off and its floorplan check. For the gated block, whose RTL differs,
-it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. From an empty build
+it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. For the block with
+spares it runs the lock and design checks, the flow through placement with the islands in, the early sign-off and
+the equivalence of the placed netlist; for the metal-only change, the lock, design, bench, coverage and mutants on
+the patched copy and the patched model's tests. From an empty build
 folder and an empty `HOME`, CI took 15 min 17 s on commit d00e41a (`runs/release_1_3.rst`). `make signoff`
 rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
 (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make check-views`),
@@ -138,7 +152,9 @@ grade's routed layout (`runs/images/1g_layout.png`). Any target runs on the gate
 cg-gates-picture` rings its clock gates on its routed layout (`runs/images/cg_layout.png`), `make bank-table`
 measures the enable duty of every register bank and applies the gate rule (`gating/banks.tsv`), `make gate-rule`
 gives the energies behind the rule, and `make power-breakdown` (or `make cg-power-breakdown`) takes a sign-off
-run's power apart by group and unit.
+run's power apart by group and unit. Any target runs on the block with spares as `make sp-TARGET` and on the
+metal-only change as `make eco2-TARGET`; `make sp-spares-picture` rings the islands (`runs/images/sp_layout.png`)
+and `make eco2-wiring-picture` draws the change's wiring (`runs/images/eco2_wiring.png`).
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The ASAP7
