@@ -21,7 +21,7 @@ Runs
      - SIGNOFF PASS, 29 checks
    * - ``signoff run signoff/frp_sp.toml --release`` (``build/signoff/sp_release``)
      - the same layout, with the rows
-     - SP_RELEASE
+     - SIGNOFF PASS, 30 checks, record among them
    * - ``make eco2-signoff-level``
      - 307adcc
      - sign-off: 30 checks pass, ``record`` fails (no rows yet); own checks PASS, mask compare among them;

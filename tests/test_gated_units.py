@@ -56,7 +56,8 @@ def run_unit(tmp_path, units, bench, top, change=None):
 @pytest.mark.parametrize("change, message", [
     (None, "GATED COUNTERS PASS"),
     (("frp_counters.sv", "events[i] || clear || !rst_n", "events[i] || clear"), "after the reset: counter 0 is"),
-    (("cells.v", "if (!CLK) enabled = ENA | SE;", "enabled = ENA | SE;"), "one-cycle event: counter 3 is 2"),
+    (("cells.v", "if (!CLK) enabled = function_enable | SE;", "enabled = function_enable | SE;"),
+     "one-cycle event: counter 3 is 2"),
 ])
 def test_gated_counters(tmp_path, change, message):
     code, log = run_unit(tmp_path, ["frp_counters.sv"], "gated_counters_tb.sv", "gated_counters_tb", change)
