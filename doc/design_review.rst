@@ -223,7 +223,7 @@ the reference model by its own tests.
        clock pin moved to a leaf net of that clock, with every sink of both nets under ``except``; the plan does
        not yet say so.
      - ``make sp-gating-check`` (every spare flop on a spare gate, every spare gate enabled by the reset
-       register; shown failing on four bad netlists in the tests), ``make sp-scan-shift`` and
+       register; shown failing on five bad inputs in the tests), ``make sp-scan-shift`` and
        ``make sp-check-floorplan`` (all 9,153 scan flops, the 118 spare flops among them, on 16 chains), on the
        layout of e602907. A change that takes a flop was not run; the AXI case: no test.
      - open: AXI-clock flop only

@@ -31,7 +31,7 @@ Runs
      - SIGNOFF PASS, 30 checks
    * - ``signoff run signoff/frp_eco2.toml --release`` (``build/signoff/eco2_release``)
      - the same layout, with the rows
-     - ECO2_RELEASE
+     - SIGNOFF PASS, 31 checks, frozen, goals and record among them
    * - Releases 1.0 to 1.3 rebuilt to their final DEFs in a fresh clone of 307adcc, on 8 threads (``make final``,
        ``eco-final``, ``grade-final``, ``cg-final``)
      - 307adcc
