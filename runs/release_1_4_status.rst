@@ -40,7 +40,11 @@ Runs
        ``4da8efee7d29`` (1.3 netlist), as in *Release 1.3 from a clean checkout*; not signed off again
    * - CI, ``.ci/run`` in a fresh clone with an empty ``HOME``
      - ee9db61
-     - CI_RESULT
+     - failed in the tests: a gated-unit test still edited the clock-gate model by its old text; fixed in 517ac88
+   * - CI, ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - 517ac88
+     - passed, exit status 0, in 37 min 48 s; a sign-off run of the change shared the machine for its first
+       16 minutes, so the time alone was not measured
 
 Not run
 -------

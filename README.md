@@ -73,6 +73,8 @@ testbench.
   islands (S7), an open spare input is invisible to the checks (S8), and the in-flight rebuild has no directed run
   (S9). The change's worst path is its own, +58.6 ps at SS, and the changed block's views, with the router's
   extraction, read it at +30.6 ps.
+- Release 1.4: CI with the new levels' steps took 37 min 48 s on a shared machine, over the 25 minutes aimed at;
+  its time alone was not measured.
 - Release 1.4: the BTB write data's gate-enable survivor of release 1.3 also survives the change's bench
   (`signoff/pending`).
 
@@ -140,7 +142,8 @@ it runs the lock, design, bench, coverage and mutants, and the same flow, proof 
 spares it runs the lock and design checks, the flow through placement with the islands in, the early sign-off and
 the equivalence of the placed netlist; for the metal-only change, the lock, design, bench, coverage and mutants on
 the patched copy and the patched model's tests. From an empty build
-folder and an empty `HOME`, CI took 15 min 17 s on commit d00e41a (`runs/release_1_3.rst`). `make signoff`
+folder and an empty `HOME`, CI took 37 min 48 s on commit 517ac88 with a sign-off run beside it for its first 16
+minutes (`runs/release_1_4_status.rst`), against 15 min 17 s for release 1.3's steps alone. `make signoff`
 rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
 (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make check-views`),
 and then does the same for the change on top of it, for the 1 GHz grade and for the gated block. Any target runs
