@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Distance from every logic cell of a layout to the nearest spare cell of each kind."""
+"""Distance from every logic cell of a layout to the nearest spare cell of each kind, and the nets on the
+spares' inputs."""
 
 import argparse
 import fnmatch
+import gzip
 import re
 import sys
 
@@ -29,6 +31,7 @@ SPARE_TIE = re.compile(r"^spare_(\d+)_tie\d+$")
 SPARE_GATE = re.compile(r"^spare_gate_\d+$")
 ROTATED = {"E", "W", "FE", "FW"}
 CHUNK = 4096
+SUPPLY = {"POWER", "GROUND"}
 
 
 def read_components(path):
@@ -86,6 +89,88 @@ def component(path, number, words, scale):
     return name, master, int(location[1]) / scale, int(location[2]) / scale, location[4]
 
 
+def read_pins(paths):
+    """Direction of every signal pin of each master, from the LEF files."""
+    pins = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as lef:
+            master = None
+            pin = None
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = pins.setdefault(words[1], {})
+                    pin = None
+                elif master is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    master[pin] = ["", "SIGNAL"]
+                elif pin and words[0] == "DIRECTION":
+                    master[pin][0] = words[1]
+                elif pin and words[0] == "USE":
+                    master[pin][1] = words[1]
+                elif pin and words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+    return {name: {pin: direction for pin, (direction, use) in entries.items() if use not in SUPPLY}
+            for name, entries in pins.items()}
+
+
+def read_nets(path):
+    """(instance, pin) of every connection of each net, or None where the layout has no NETS section. Only the
+    head of each statement is read, because the routing that follows holds no connection."""
+    nets = {}
+    declared = None
+    name = None
+    connecting = False
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            stripped = line.strip()
+            if declared is None:
+                if stripped.startswith("NETS "):
+                    declared = int(stripped.split()[1])
+                continue
+            if name is None:
+                if not stripped or stripped.startswith("#"):
+                    continue
+                if stripped.startswith("END NETS"):
+                    break
+                words = stripped.split()
+                if words[0] != "-" or len(words) < 2:
+                    raise ValueError(f"{path} line {number}: cannot read the net '{stripped}'")
+                name = unescape(words[1])
+                nets[name] = []
+                words = words[2:]
+                connecting = True
+            else:
+                words = stripped.split() if connecting else []
+            index = 0
+            while connecting and index < len(words):
+                word = words[index]
+                if word == "(":
+                    close = words.index(")", index) if ")" in words[index:] else len(words)
+                    if close - index < 3:
+                        raise ValueError(f"{path} line {number}: cannot read a connection of {name}")
+                    nets[name].append((unescape(words[index + 1]), words[index + 2]))
+                    index = close
+                elif word == "+" or word.endswith(";"):
+                    connecting = False
+                index += 1
+            if stripped.endswith(";"):
+                name = None
+        else:
+            if declared is not None:
+                raise ValueError(f"{path} has no complete NETS section")
+    if declared is None:
+        return None
+    if len(nets) != declared:
+        raise ValueError(f"{path} declares {declared} nets but holds {len(nets)}")
+    return nets
+
+
 def centre(master, x, y, orient):
     width, height = master.width, master.height
     if orient in ROTATED:
@@ -122,7 +207,9 @@ def main():
         masters = read_lefs(args.lef)
         if not masters:
             raise ValueError("the LEF files hold no cells")
+        pins = read_pins(args.lef)
         components = read_components(args.layout)
+        nets = read_nets(args.layout)
     except (OSError, ValueError) as error:
         print(f"spare check: cannot run: {error}")
         print("spare check: FAIL")
@@ -226,6 +313,64 @@ def main():
             faults.append(f"{cells} further than {args.limit_um:g} um from a spare of kind {kind}, "
                           f"the furthest {cell} at {largest:.1f} um")
 
+    # spare inputs
+    # An unused spare logic cell keeps every input on its island's tie net. A used one, and every spare flop and
+    # spare clock gate, needs a driven net on each input, since stitching and the spare clock gates join the
+    # flops' scan and clock pins.
+    offenders = []
+    checked = {"inputs": 0, "spares": 0, "used": 0}
+    cells = {name: master_name for name, master_name, _, _, _ in components}
+    checkable = []
+    for name in cells:
+        spare = SPARE.match(name)
+        if spare and spare.group(2) in KINDS or SPARE_GATE.match(name):
+            checkable.append(name)
+    if nets is None:
+        faults.append("the layout has no NETS section, so no spare input can be checked")
+        checkable = []
+    on_net = {}
+    tie_island = {}
+    for net_name, connections in (nets or {}).items():
+        for instance, pin in connections:
+            on_net[(instance, pin)] = net_name
+            tie = SPARE_TIE.match(instance)
+            if tie and pins.get(cells.get(instance), {}).get(pin) == "OUTPUT":
+                tie_island[net_name] = int(tie.group(1))
+
+    def driven(net_name):
+        return any(instance == "PIN" or pins.get(cells.get(instance), {}).get(pin) in ("OUTPUT", "INOUT")
+                   for instance, pin in nets[net_name])
+
+    no_pins = set()
+    for name in checkable:
+        master_pins = pins.get(cells[name], {})
+        input_pins = sorted(pin for pin, direction in master_pins.items() if direction == "INPUT")
+        if not input_pins:
+            no_pins.add(cells[name])
+            continue
+        spare = SPARE.match(name)
+        island = int(spare.group(1)) if spare else None
+        used = any(len(nets[on_net[(name, pin)]]) > 1 for pin, direction in master_pins.items()
+                   if direction == "OUTPUT" and (name, pin) in on_net)
+        checked["spares"] += 1
+        checked["used"] += bool(spare and spare.group(2) != "flop" and used)
+        for pin in input_pins:
+            checked["inputs"] += 1
+            net_name = on_net.get((name, pin))
+            if net_name is None:
+                offenders.append(f"{name} {pin} is on no net")
+            elif not driven(net_name):
+                offenders.append(f"{name} {pin} is on {net_name}, which no cell output or port drives")
+            elif net_name in tie_island and tie_island[net_name] != island:
+                offenders.append(f"{name} {pin} is on {net_name}, the tie net of island {tie_island[net_name]}")
+            elif spare and spare.group(2) != "flop" and not used and net_name not in tie_island:
+                offenders.append(f"{name} {pin} is on {net_name} while its output drives nothing")
+    for master_name in sorted(no_pins):
+        faults.append(f"the LEF gives no input pin of {master_name}, so its spares' inputs are not checked")
+    if offenders:
+        count = "1 spare input is" if len(offenders) == 1 else f"{len(offenders)} spare inputs are"
+        faults.append(f"{count} open or off their island's tie net")
+
     # report
     spare_count = sum(len(entries) for entries in spares.values())
     summary = [
@@ -235,6 +380,8 @@ def main():
         f"logic cells {len(logic)}, spare cells {spare_count} in {len(islands)} islands, "
         f"{skipped} cells left out by name ({' '.join(args.skip) or 'none'})",
         f"spare clock gates {gates}",
+        f"spare inputs {checked['inputs']} on {checked['spares']} spare cells and clock gates, "
+        f"{checked['used']} spare cells in use, {len(offenders)} open or off their island's tie net",
     ]
     if spare_count:
         summary.append(f"spares are {100 * spare_count / (len(logic) + spare_count):.2f}% of the placed logic and spare cells, "
@@ -262,14 +409,19 @@ def main():
                    f"{'um':>8}  {'kind':8} {'nearest spare':24} cell"]
         for distance, cell, master, kind, spare in beyond[:args.worst]:
             misses.append(f"{distance:8.2f}  {kind:8} {spare:24} {cell} ({master})")
-    if faults:
-        misses += [""] + [f"fault: {fault}" for fault in faults]
+    shown = []
+    listed = []
+    if offenders:
+        shown = ["", f"spare inputs open or off their island's tie net, {min(args.worst, len(offenders))} of "
+                 f"{len(offenders)}"] + offenders[:args.worst]
+        listed = ["", f"spare inputs open or off their island's tie net, {len(offenders)}"] + offenders
+    faults_text = [""] + [f"fault: {fault}" for fault in faults] if faults else []
 
     verdict = "spare check: " + ("FAIL" if faults else "PASS")
-    sys.stdout.write("\n".join(summary + misses + [verdict]) + "\n")
+    sys.stdout.write("\n".join(summary + misses + shown + faults_text + [verdict]) + "\n")
     if args.report:
         with open(args.report, "w") as report:
-            report.write("\n".join(summary + table + misses + ["", verdict]) + "\n")
+            report.write("\n".join(summary + table + misses + listed + faults_text + ["", verdict]) + "\n")
     return 1 if faults else 0
 
 

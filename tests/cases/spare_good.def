@@ -45,4 +45,37 @@ COMPONENTS 39 ;
     - DECAP_0 DECAPx10_ASAP7_75t_L + PLACED ( 25000 20250 ) N ;
     - u_btb.g_bank[0].g_way[0].u_way.u_macro fakeram_256x64 + FIXED ( 40000 30000 ) N ;
 END COMPONENTS
+PINS 4 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;
+    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL ;
+    - scan_out + NET scan_out + DIRECTION OUTPUT + USE SIGNAL ;
+END PINS
+NETS 14 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
+    - clknet_0_clk ( clkbuf_0_clk Y ) ( u_lookup.state_reg CLK ) ( u_capture.count_reg CLK )
+      ( spare_0_flop_0 CLK ) ( spare_1_flop_0 CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( u_lookup.state_reg SE ) ( spare_0_flop_0 SE ) ( spare_1_flop_0 SE ) + USE SIGNAL ;
+    - scan_in ( PIN scan_in ) ( u_lookup.state_reg SI ) + USE SIGNAL ;
+    - _000_ ( u_lookup.state_reg QN ) ( spare_0_flop_0 SI ) ( u_lookup.merge_0 A1 ) + USE SIGNAL ;
+    - _001_ ( spare_0_flop_0 QN ) ( hold1 A ) + USE SIGNAL ;
+    - _002_ ( hold1 Y ) ( spare_1_flop_0 SI ) + USE SIGNAL ;
+    - scan_out ( spare_1_flop_0 QN ) ( PIN scan_out ) + USE SIGNAL ;
+    - _003_ ( u_lookup.merge_0 Y ) ( u_lookup.state_reg D ) + USE SIGNAL ;
+    - _004_ ( u_capture.count_reg QN ) ( u_capture.next_0 A1 ) ( u_lookup.merge_0 A2 ) ( u_btb.select_0 A1 ) + USE SIGNAL ;
+    - _005_ ( u_capture.next_0 Y ) ( u_capture.count_reg D ) + USE SIGNAL ;
+    - _006_ ( u_btb.select_0 Y ) ( u_capture.next_0 B1 ) + USE SIGNAL ;
+    - spare_0_tie ( spare_0_tie0 L ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_buf_0 A )
+      ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B )
+      ( spare_0_nor2_0 A ) ( spare_0_nor2_0 B ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B )
+      ( spare_0_aoi21_0 A1 ) ( spare_0_aoi21_0 A2 ) ( spare_0_aoi21_0 B ) ( spare_0_oai21_0 A1 )
+      ( spare_0_oai21_0 A2 ) ( spare_0_oai21_0 B ) ( spare_0_xor2_0 A ) ( spare_0_xor2_0 B )
+      ( spare_0_hold_0 A ) ( spare_0_flop_0 D ) + USE SIGNAL ;
+    - spare_1_tie ( spare_1_tie0 L ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A ) ( spare_1_buf_0 A )
+      ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B ) ( spare_1_nand2_1 A ) ( spare_1_nand2_1 B )
+      ( spare_1_nor2_0 A ) ( spare_1_nor2_0 B ) ( spare_1_nor2_1 A ) ( spare_1_nor2_1 B )
+      ( spare_1_aoi21_0 A1 ) ( spare_1_aoi21_0 A2 ) ( spare_1_aoi21_0 B ) ( spare_1_oai21_0 A1 )
+      ( spare_1_oai21_0 A2 ) ( spare_1_oai21_0 B ) ( spare_1_xor2_0 A ) ( spare_1_xor2_0 B )
+      ( spare_1_hold_0 A ) ( spare_1_flop_0 D ) + USE SIGNAL ;
+END NETS
 END DESIGN
