@@ -249,6 +249,37 @@ def build_plan(layout, allowed, candidates, fixed, cut, prefix="eco2"):
     }
 
 
+def net_lengths(layout, plan):
+    """Half-perimeter of the cells on each net that the plan touches, before and after its connections, in um.
+    A cell counts at its placed origin, as the island centres do."""
+    components = layout["components"]
+    pins = {name: list(layout["nets"][name]["pins"]) if name in layout["nets"] else []
+            for name in plan["nets_rerouted"]}
+    before = {name: list(entries) for name, entries in pins.items()}
+    changes = [(instance, pin, net_name) for instance, connections in plan["gates"].items()
+               for pin, net_name in connections.items()]
+    changes += [(move["instance"], move["pin"], move["to"]) for move in plan["moves"]]
+    for instance, pin, net_name in changes:
+        for entries in pins.values():
+            if (instance, pin) in entries:
+                entries.remove((instance, pin))
+        pins.setdefault(net_name, []).append((instance, pin))
+
+    def half_perimeter(entries):
+        places = [components[instance][1:] for instance, _ in entries if instance in components]
+        if len(places) < 2:
+            return 0.0
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        return (max(xs) - min(xs) + max(ys) - min(ys)) / 1000.0
+
+    rows = []
+    for name in plan["nets_rerouted"]:
+        old = None if name in plan["new_nets"] else half_perimeter(before[name])
+        rows.append((name, len(pins[name]), old, half_perimeter(pins[name])))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -454,6 +485,9 @@ def main():
         for move in plan["moves"]:
             handle.write("  {%s %s %s}\n" % (move["instance"], move["pin"], move["to"]))
         handle.write("}\n")
+    print("%-16s %5s %10s %10s" % ("net", "pins", "before um", "after um"))
+    for name, count, old, length in net_lengths(layout, plan):
+        print("%-16s %5d %10s %10.2f" % (name, count, "new" if old is None else "%.2f" % old, length))
     print("eco map: islands %s, %d spares, %d nets rerouted, %d loads moved"
           % (", ".join("%s %d at (%.1f, %.1f) um" % (r, plan["islands"][r], *plan["island_centres_um"][r])
                        for r in sorted(plan["islands"])), len(plan["gates"]), len(plan["nets_rerouted"]),
