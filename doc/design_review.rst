@@ -219,14 +219,14 @@ the reference model by its own tests.
        core reset register and by ``scan_en``, so every spare flop clears in reset and has a known state. A
        change that needs a core-clock flop rewires its tile gate's enable on M1 to M5 and touches no clock net
        of the functional flops, so the frozen clock tree needs no exception. The cover rounds now run before the
-       spare gates and scan stitching, so every spare flop is on a chain. A flop for the AXI clock still needs its
-       clock pin moved to a leaf net of that clock, with every sink of both nets under ``except``; the plan does
-       not yet say so.
+       spare gates and scan stitching, so every spare flop is on a chain. A bit on the AXI clock is written as a
+       core-clock register loaded at AXI edges and takes a spare flop whose tile gate is enabled by the AXI clock
+       gate's own enable, so no clock pin moves either.
      - ``make sp-gating-check`` (every spare flop on a spare gate, every spare gate enabled by the reset
        register; shown failing on five bad inputs in the tests), ``make sp-scan-shift`` and
        ``make sp-check-floorplan`` (all 9,153 scan flops, the 118 spare flops among them, on 16 chains), on the
-       layout of e602907. A change that takes a flop was not run; the AXI case: no test.
-     - open: AXI-clock flop only
+       layout of e602907. A change that takes a flop, on either clock, was not run.
+     - fixed in the plan; no change with a flop run
    * - S6
      - Release 1.1's change, mapped onto islands, needs four hold cells and two ``BUFx2``. An island holds one
        ``HB1xp67`` and one ``BUFx2``, so the hold cells alone take four islands, against the two or three that
@@ -238,11 +238,14 @@ the reference model by its own tests.
        11 nets that the change's goal allows. The delay of ``HB1xp67`` at FF was not read, so how many cells a
        typical repair takes is not known.
      - minor
-     - Not fixed. The plan's mapping of release 1.1's change should count four islands, and the islands of the
-       dense areas should carry a second hold cell, or the plan should state which kinds stand in for one.
-     - The change's sign-off, hold at FF (``make eco2-signoff-level``), for release 1.4's change only. The
-       count of hold cells within reach: no test; open.
-     - open
+     - Plan corrected, islands unchanged. Release 1.1's four hold cells sat on the scan links of its two new
+       flops, which a spare flop has repaired in the base, so its mapping takes two or three islands. At FF an
+       ``HB1xp67`` gives 12 to 15 ps, a ``BUFx2`` 14 to 18 ps and a pair of ``INVx2`` 12 to 16 ps, so each
+       island offers three delay stages of about 40 ps in all, and the plan says so with the count of nets
+       that each repair cell adds.
+     - The change's sign-off, hold at FF (``make eco2-signoff-level``), for release 1.4's change only, which
+       needed no repair. The delays are read from the LVT Liberty at FF. A hold repair from spares was not run.
+     - open: no repair run
    * - S7
      - A change's cone lies far from any island, or its term needs two islands. The spare check measures each
        logic cell to the nearest spare of each kind on the placed layout and bounds no wire between islands.
@@ -252,11 +255,14 @@ the reference model by its own tests.
        t(28) = 14.8 ps and t(56) = 35.1 ps, so the three wires take 64.7 ps against the gated block's
        +59.7 ps setup margin at SS, before the delays of the gates. A path with less slack than that fails setup.
      - minor
-     - Not fixed. The mapping step should report the length of each new net and stop above 28 um, or the plan
-       should state that a cone over two islands is held only by the change's timing at SS.
-     - ``make sp-spare-check`` for the reach of each cell, and the change's sign-off, setup at SS
-       (``make eco2-signoff-level``). The length of the net between islands: no test; open.
-     - open
+     - Fixed in the plan, without a stop. Release 1.4's change has such a wire: its net between islands 61 and
+       52 is 67.6 um by the cells' places and 69.0 um routed. The plan now states that the reach bounds the
+       wires between the cone and an island, and that a wire between the two ends of a term is held only by
+       the change's timing at SS. The mapping step prints the length of every net that it rewires.
+     - ``make sp-spare-check`` for the reach of each cell; the mapping step's length table, run alone on the
+       inputs of the change's stage, whose plan came out identical to the one in its layout; the change's
+       sign-off, setup at SS +58.6 ps (``make eco2-signoff-level``).
+     - fixed in the plan
    * - S8
      - A spare has an open input in the four-state run. Every gate input of an island hangs on its ``TIELOx1``
        and every output is open. The island script leaves the SI pin of a stitched flop open, and the stitching
@@ -268,11 +274,14 @@ the reference model by its own tests.
        places of the cells, so it does not see an open input either. Only a used spare whose unknown reaches a
        watched gate or a control output is caught, as the term of release 1.4's change on the tag check would be.
      - minor
-     - Not fixed. The islands need no change. The spare check should also fail on a spare whose input pin is
-       on neither its island's tie net nor a signal net.
-     - ``make eco2-four-state`` for the spares that release 1.4's change uses. Open inputs of unused spares:
-       no test; open.
-     - open
+     - Fixed. The islands need no change. The spare check reads the nets, and fails on a spare input that is
+       on no net or on an undriven net, on another island's tie net, or, for an unused spare gate, off its own
+       island's tie net.
+     - ``make spare-check`` on the final layouts of the block with spares (2,877 inputs on 1,431 spares and
+       spare clock gates, none in use) and of the change (4 in use), both PASS, and the case
+       ``spare_open_input.def`` in the tests, which fails with four offenders; ``make eco2-four-state`` for
+       the spares that release 1.4's change uses.
+     - passed
    * - S9
      - Two cases of the close filter against the rebuild. First, region R's footprint has fallen to confidence 1
        with the threshold at 2, and its filter entry lists every offset because the decrements ended before the
@@ -289,8 +298,10 @@ the reference model by its own tests.
      - ``+test=rebuild`` (case RB-B, a close skipped by the filter and then read once the filter lost the
        region), and ``+test=random_rebuild`` with seeds 1 and 2 (the second in ``make eco2-bench-runs``), whose
        model judges a close on the filter from before the operations in flight and marks the index unknown where
-       the order of grants could decide it. The in-flight rebuild has no directed case; open.
-     - open: no directed case
+       the order of grants could decide it. Case RB-F of ``+test=rebuild`` is the second case: a close that
+       rebuilds the region at threshold 3 is followed at once by a close whose one offset the old entry holds,
+       and only the first close's slot is stored and replayed.
+     - passed (RB-F in the change's sign-off bench)
    * - R1
      - Both resets low from time zero, as a reset controller drives them at power-up. The register that found
        the first cycle of a joint reset was itself unknown, so the divider, the AXI clock, ``axi_phase`` and

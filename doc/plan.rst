@@ -1298,8 +1298,10 @@ The mix covers the two changes that the block has seen. Release 1.1's change pla
 flops (each a flop with an ``OAI22`` load multiplexer and an inverter), a ``NAND2``, a ``NOR2``, an ``AO21``, two
 ``AND2``, a ``MAJI`` for the 2-bit threshold compare, two ``BUFx2`` and four hold cells. Mapped onto island kinds
 it takes two flops, about ten gates (an ``OAI22`` as two ``NOR2`` and a ``NAND2``, an ``AND2`` or an ``AO21`` as a
-gate and an inverter, the compare as an ``AOI21`` and an ``OAI21``), two buffers and four hold cells, so it fits
-in the islands within reach of the AXI registers and the replay unit, two or three of them. Release 1.4's
+gate and an inverter, the compare as an ``AOI21`` and an ``OAI21``) and two buffers, so it fits in the islands
+within reach of the AXI registers and the replay unit, two or three of them. Its four hold cells sat on the scan
+links into and out of its two new flops. A spare flop is stitched in the base, and its links are repaired there
+with the rest, so a change that takes one needs no such cell. Release 1.4's
 change is a term on the footprint store's tag check: the valid bit that the close sees is
 ``valid & !(close & confidence < threshold)``, one ``AOI21`` with up to two inverters, since the replay unit
 already forms ``confidence >= threshold`` from the same register bits.
@@ -1315,6 +1317,11 @@ and rewires its tile gate's enable on M1 to M5: to the change's own enable, or t
 inverter on the island's tie cell. The flop then runs on its subtree as the tree builder balanced it, and no
 clock net of the functional flops is cut or tapped, so the frozen clock tree needs no exception for it. Every
 spare flop of that tile is clocked from then on, which costs about 1.3 uW a flop and loads no functional net.
+A state bit on the AXI clock is written in the RTL as a core-clock register loaded at AXI edges, as the clocking
+unit's AXI reset register is, and takes a spare flop the same way, with its tile gate's enable rewired to the AXI
+clock gate's own enable (``u_clocking.tick``). The gate then passes exactly the core edges that are AXI edges, no
+clock pin moves, and the clock tree needs no exception. Its paths are timed at the core clock's period of
+1.25 ns, although the AXI cycle gives them 2.5 ns.
 The flops and the gates are left free for the tree builder, and the gates and tie nets of the islands are kept
 from repair. The gating check holds every spare flop to a spare gate, every spare gate to spare flops alone,
 and every spare gate's enable to the reset register's output.
@@ -1363,7 +1370,9 @@ starts and ends one scan link. Equivalence compares the registers of the RTL, an
 functional load; since it clears in every reset and then holds, its next state is a constant that the proof
 decides. Behind a bank gate that never opens, a spare flop would keep its power-up value, and the proof left 30
 such flops undecided on an earlier layout. Layout versus schematic sees them as cells of the netlist. They take about 1.4% of the cell
-area, so utilization rises from 53.4% to about 54%. The own spare check measures the distances on every layout.
+area, so utilization rises from 53.4% to about 54%. The own spare check measures the distances on every layout,
+and checks that every input of a spare is on a driven net, and on its own island's tie net while the spare is
+unused.
 
 Layers
 ~~~~~~
@@ -1385,12 +1394,25 @@ No tool computes the functional patch, so the change is mapped by script onto th
 (``scripts/eco_map.py``). It finds the registers of the change by name and the nets that it needs by
 simulating the netlist's logic on random register values, with the stored tag made equal to the held region in
 half the patterns so that the tag check passes often. It then builds the change's term from spares on the
-nearest islands that have the kinds, and writes the connections as a plan. ``flow/eco2_edit.tcl`` rewires the
+nearest islands that have the kinds, writes the connections as a plan, and prints the length of every net
+that it rewires. ``flow/eco2_edit.tcl`` rewires the
 spares and the moved load and strips the wires of every net that it touches. In a scratch router session
 (``flow/eco2_route.tcl``) every other net is special, with its wires as fixed special shapes
 (``scripts/eco_def.py hold``), so that the router routes only the change's nets, on M2 to M5. Their wiring is
 then spliced into the edited layout (``scripts/eco_def.py splice``), and the stage reads the result. Nothing is
 placed, moved or resized, and the fillers stay.
+
+The reach bounds the wires between the cone and an island. A term whose two ends take different islands has
+a wire between them as long as its two ends lie apart, which only the change's timing at SS holds. Release
+1.4's change takes its compare end from island 61 and its cut end from island 52, and the net between them is
+67.6 um by the cells' places and 69.0 um routed.
+
+Timing is repaired from the same islands. At FF, with a 10 ps input slew and a load of 1 to 6 fF, an
+``HB1xp67`` gives 12 to 15 ps, a ``BUFx2`` 14 to 18 ps and a pair of ``INVx2`` 12 to 16 ps (the LVT Liberty at
+FF), so the hold cell delays no more than the other two and only loads its driver less. One island therefore
+offers three delay stages, about 40 ps, and the two islands within reach of most cells about 80 ps. A hold repair
+that needs more takes stages from islands beyond the reach, whose wires also add to the path's delay at SS. Every
+cell that a repair takes adds a cut net or a new net to the change's count of rerouted nets.
 
 The change's sign-off proves the new layout against the patched RTL synthesized on its own, and freezes the base
 layers, the pins, the outline, the clock tree and every layer above M5 against the base. The own mask comparison
