@@ -15,9 +15,10 @@ CG_MAKE = $(MAKE) --no-print-directory CG_NAME=$(CG) GRADE_CONFIG=gating/config.
   VIEWS_CHECK=build/$(CG)/views_check PICTURE=runs/images/$(CG)_layout.png SIGNOFF_FLAGS=--release
 
 # The gated block's sign-off bench holds the release's twelve runs, so the release's own check of the run that
-# it leaves out applies here as well.
+# it leaves out applies here as well. The proof of the BTB write data stands for the bench against a mutant of
+# its gate enable that no run can catch.
 ifneq ($(CG_NAME),)
-ECO_CHECKS = bench-runs
+ECO_CHECKS = bench-runs btb-data-proof
 BANKS      = gating/banks.tsv
 endif
 

@@ -139,6 +139,8 @@ own-checks-help:
 	@echo "mask-compare    (metal-only changes, MASK_BEFORE and MASK_AFTER GDS) layers that differ, flattened,"
 	@echo "                all within ECO_LAYERS"
 	@echo "proof           the clocking unit's rules behind the multicycle path on the registered AXI reset"
+	@echo "btb-data-proof  (gated block, after make cg-src) BTB update data at each write grant as in the cycle"
+	@echo "                before, and the same words from a BTB copy with its write-data gate's update term inverted"
 	@echo "bench-runs      (engineering changes) the frozen release's bench runs that the change's sign-off leaves out"
 	@echo "Flat timing across a hierarchy does not apply: the block is one flat level."
 
@@ -157,3 +159,27 @@ proof:
 	  || (grep "failed assertion\|DONE" ../$(PROOF_OUT).log | tail -3; echo "proof: FAIL"; exit 1)
 
 .PHONY: proof
+
+# proof of the gated BTB write data
+# The BTB loads its write data register only in update cycles without a lookup on the bank. A mutant that
+# inverts that term survives every bench run, so the proof shows that it cannot change a write: the update data
+# at each write grant is that of the cycle before, and a BTB copy with the term inverted writes the same words.
+# It runs on a copy of the gated sources in which a script turns each gated register bank into a register with
+# an enable.
+BTB_DATA_OUT    = $(CHECKS)/btb_data_proof
+BTB_DATA_UNITS  = frp_btb.sv frp_btb_update.sv frp_replay_buffer.sv
+BTB_DATA_MUTANT = frp_btb.sv 'init_busy || (update_here[b] && !lookup_here[b])' \
+  'init_busy || !(update_here[b] && !lookup_here[b])'
+
+btb-data-proof:
+	@test -d $(CG_SRC)/rtl || (echo "btb-data proof: no gated sources in $(CG_SRC), run make cg-src"; \
+	  echo "btb-data proof: FAIL"; exit 1)
+	@rm -rf $(BTB_DATA_OUT) $(BTB_DATA_OUT).rtl; mkdir -p $(CHECKS)
+	@(python3 scripts/formal_copy.py --rtl $(CG_SRC)/rtl --out $(BTB_DATA_OUT).rtl $(BTB_DATA_UNITS) \
+	    --mutant $(BTB_DATA_MUTANT) \
+	  && cd formal && BTB_DATA_RTL=$(abspath $(BTB_DATA_OUT).rtl) timeout 600 \
+	    sby -f -d $(abspath $(BTB_DATA_OUT)) frp_btb_data.sby) > $(BTB_DATA_OUT).log 2>&1 \
+	  && echo "btb-data proof: PASS" \
+	  || (grep "formal copy\|failed assertion\|ERROR\|DONE" $(BTB_DATA_OUT).log | tail -3; echo "btb-data proof: FAIL"; exit 1)
+
+.PHONY: btb-data-proof
