@@ -76,8 +76,10 @@ The change's bench, a patch applied in the copy, adds directed runs for threshol
 filter skips, a snoop clear and an epoch change against footprints below the threshold and a threshold write
 with the store port busy, and random runs at thresholds 0 to 3 that fail unless replays and rebuilds happen. It
 passes every run of the release 1.1 bench, and coverage and mutants reach the 1.0 bars with the new logic among
-the mutated code. Its case RB-D fails on the sweep-row survivor of release 1.3; the BTB write data's survivor
-stays, with its reason in ``signoff/pending``.
+the mutated code. Its case RB-D fails on the sweep-row survivor of release 1.3. The BTB write data's survivor
+is an equivalent mutant: ``make cg-btb-data-proof``, an own check of the gated block since release 1.4, proves
+that the update data at each write grant equals that of the cycle before, and that the mutated BTB writes the
+same words.
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -213,9 +215,10 @@ Besides that:
   together, because the tree gave their gates larger cells than the rule priced (finding C8 in *Design
   review*).
 - Hold at FF is +6.8 ps in shift and +8.2 ps in ``func``, thinner than release 1.1's.
-- Review draws of mutants on the gated RTL leave two survivors in new gate enables, which stand in
-  ``signoff/pending``, and eight in logic unchanged since release 1.1 (run record *Gated block: closure and
-  sign-off*). The bench is frozen, so none got a better test.
+- Review draws of mutants on the gated RTL leave two survivors in new gate enables and eight in logic
+  unchanged since release 1.1 (run record *Gated block: closure and sign-off*). The bench is frozen, so none got
+  a better test. The sweep row's survivor stands in ``signoff/pending``. The BTB write data's was proved
+  equivalent in release 1.4 (``make cg-btb-data-proof``).
 - Each gate's place beside its bank is measured against the mean location of its flops (median 3.9 um,
   largest 29.1 um), with no limit of the specification to hold it to.
 

@@ -114,7 +114,9 @@ Their survivors, by where they lie:
 The two survivors in new gate enables stand in ``signoff/pending`` with their reasons. The bench is frozen for
 this release, so neither gets a better test here. In the first, no run of the bench starts an epoch sweep while
 the store's init sweep runs. In the second, the write data that the gate holds may equal the update's in every
-reachable case, which was not proved.
+reachable case, which was not proved for this release. Release 1.4 adds that proof (``make cg-btb-data-proof``):
+the update data at each write grant equals that of the cycle before, so the mutant is equivalent, and its row
+has left ``signoff/pending``.
 
 Against release 1.1
 -------------------
