@@ -221,35 +221,43 @@ $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 	  -resize 800x800 -colors 32 PNG8:$@
 
 # continuous integration
+# Two groups run side by side, each a sequence of its own levels, and each group's output is printed whole when
+# it ends. The steps inside a group run one at a time, as their stages are written for.
 ci:
+	$(MAKE) --no-print-directory -j2 -O ci-released ci-spares
+
+ci-released:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-src
+	$(MAKE) -j1 eco-src
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO)_ci
 	python3 -m pytest -q tests
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) proof
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) grade-src
+	$(MAKE) -j1 place
+	$(MAKE) -j1 equivalence
+	$(MAKE) -j1 proof
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 grade-src
 	signoff run signoff/$(DESIGN)_$(GRADE).toml --only lock,design --out build/signoff/$(GRADE)_ci
-	$(MAKE) grade-place
-	$(MAKE) grade-equivalence
-	$(MAKE) grade-early
-	$(MAKE) grade-check-floorplan
-	$(MAKE) cg-src
+	$(MAKE) -j1 grade-place
+	$(MAKE) -j1 grade-equivalence
+	$(MAKE) -j1 grade-early
+	$(MAKE) -j1 grade-check-floorplan
+
+ci-spares:
+	$(MAKE) -j1 cg-src
 	signoff run signoff/$(DESIGN)_$(CG).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(CG)_ci
-	$(MAKE) cg-place
-	$(MAKE) cg-equivalence
-	$(MAKE) cg-early
-	$(MAKE) cg-check-floorplan
-	$(MAKE) sp-src
+	$(MAKE) -j1 cg-btb-data-proof
+	$(MAKE) -j1 cg-place
+	$(MAKE) -j1 cg-equivalence
+	$(MAKE) -j1 cg-early
+	$(MAKE) -j1 cg-check-floorplan
+	$(MAKE) -j1 sp-src
 	signoff run signoff/$(DESIGN)_$(SP).toml --only lock,design --out build/signoff/$(SP)_ci
-	$(MAKE) sp-place
-	$(MAKE) sp-early
-	$(MAKE) sp-equivalence
-	$(MAKE) eco2-src
+	$(MAKE) -j1 sp-place
+	$(MAKE) -j1 sp-early
+	$(MAKE) -j1 sp-equivalence
+	$(MAKE) -j1 eco2-src
 	signoff run signoff/$(DESIGN)_$(ECO2).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO2)_ci
 	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
@@ -258,4 +266,4 @@ include scripts/checks.mk
 clean:
 	rm -rf $(B)
 
-.PHONY: synth floorplan place cts route eco final views signoff signoff-level eco-src check-floorplan early equivalence picture ci clean FORCE
+.PHONY: synth floorplan place cts route eco final views signoff signoff-level eco-src check-floorplan early equivalence picture ci ci-released ci-spares clean FORCE
