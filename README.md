@@ -68,15 +68,12 @@ testbench.
 
 ## Known weaknesses
 
-- Release 1.4: review rows S5 to S9 stay open in part (`doc/design_review.rst`): a flop for the AXI clock still
-  needs its clock pin moved (S5), nothing counts hold cells within reach (S6) or bounds the wire between two
-  islands (S7), an open spare input is invisible to the checks (S8), and the in-flight rebuild has no directed run
-  (S9). The change's worst path is its own, +58.6 ps at SS, and the changed block's views, with the router's
-  extraction, read it at +30.6 ps.
+- Release 1.4: no change that takes a spare flop, and no hold repair from spares, was run (review rows S5 and
+  S6 in `doc/design_review.rst`). The change's net between its two islands is 67.6 um, beyond the 28 um reach of
+  the spares, and only its timing at SS holds it (S7). The change's worst path is its own, +58.6 ps at SS, and
+  the changed block's views, with the router's extraction, read it at +30.6 ps.
 - Release 1.4: CI with the new levels' steps took 37 min 48 s on a shared machine, over the 25 minutes aimed at;
   its time alone was not measured.
-- Release 1.4: the BTB write data's gate-enable survivor of release 1.3 also survives the change's bench
-  (`signoff/pending`).
 
 - Release 1.3: two high-duty banks, `values[0]` of the counters and `last_region` of the replay unit, lose about 7
   uW together on the larger gates that the tree gave them (finding C8 in `doc/design_review.rst`).
@@ -84,9 +81,10 @@ testbench.
   release 1.1. The macro clocks are not gated. By the views, gates there could remove up to 30.75 mW more, an
   estimate that rests on the typical-only macro views (plan, section *Clock gating*).
 - Release 1.3: the gate rule and the expected power rest on enable duties from the workload run alone.
-- Release 1.3: review draws of mutants (`--seed 2` to `--seed 5`) leave two survivors in new gate enables, listed
-  in `signoff/pending` (the sweep row's and the BTB write data's), and eight in logic unchanged since release 1.1
-  (`runs/cg_closure.rst`). The bench is frozen, so none got a better test.
+- Release 1.3: review draws of mutants (`--seed 2` to `--seed 5`) leave two survivors in new gate enables and
+  eight in logic unchanged since release 1.1 (`runs/cg_closure.rst`). The bench is frozen, so none got a better
+  test. The sweep row's stays in `signoff/pending`; the BTB write data's is an equivalent mutant, which `make
+  cg-btb-data-proof` proves.
 - 1 GHz grade: the VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above the block. The south band
   below the lowest VSS bump row reads 9 to 13 mV. Doubling the M7 straps made it worse (2.13%), so the grid of
   release 1.0 stays (`runs/grade_closure.rst`).
