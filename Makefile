@@ -221,8 +221,8 @@ $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 	  -resize 800x800 -colors 32 PNG8:$@
 
 # continuous integration
-# Two groups run side by side, each a sequence of its own levels, and each group's output is printed whole when
-# it ends. The steps inside a group run one at a time, as their stages are written for.
+# Two groups run side by side, each a sequence of its own levels whose steps run one at a time, as their stages
+# are written for. The output of the two groups interleaves.
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-released ci-spares
 

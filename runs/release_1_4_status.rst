@@ -45,6 +45,10 @@ Runs
      - 517ac88
      - passed, exit status 0, in 37 min 48 s; a sign-off run of the change shared the machine for its first
        16 minutes, so the time alone was not measured
+   * - CI, ``.ci/run`` in a fresh clone with an empty ``HOME``, in two groups side by side, alone on the machine
+     - 202bb0e
+     - passed, exit status 0, in 20 min 39 s, package installs included; 160 tests of the own checks, the
+       model's tests, every flow step through placement and ``btb-data proof: PASS``
 
 Not run
 -------

@@ -72,8 +72,6 @@ testbench.
   S6 in `doc/design_review.rst`). The change's net between its two islands is 67.6 um, beyond the 28 um reach of
   the spares, and only its timing at SS holds it (S7). The change's worst path is its own, +58.6 ps at SS, and
   the changed block's views, with the router's extraction, read it at +30.6 ps.
-- Release 1.4: CI with the new levels' steps took 37 min 48 s on a shared machine, over the 25 minutes aimed at;
-  its time alone was not measured.
 
 - Release 1.3: two high-duty banks, `values[0]` of the counters and `last_region` of the replay unit, lose about 7
   uW together on the larger gates that the tree gave them (finding C8 in `doc/design_review.rst`).
@@ -139,9 +137,10 @@ proof of its placed netlist, its early sign-off and its floorplan check. For the
 it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. For the block with
 spares it runs the lock and design checks, the flow through placement with the islands in, the early sign-off and
 the equivalence of the placed netlist; for the metal-only change, the lock, design, bench, coverage and mutants on
-the patched copy and the patched model's tests. From an empty build
-folder and an empty `HOME`, CI took 37 min 48 s on commit 517ac88 with a sign-off run beside it for its first 16
-minutes (`runs/release_1_4_status.rst`), against 15 min 17 s for release 1.3's steps alone. `make signoff`
+the patched copy and the patched model's tests, and for the gated block the proof of the BTB write data (`make
+cg-btb-data-proof`). It runs the released levels and the gated levels in two groups side by side. `.ci/run` in
+a fresh clone with an empty build folder and an empty `HOME`, alone on the machine, took 20 min 39 s on commit
+202bb0e, package installs included (`runs/release_1_4_status.rst`). `make signoff`
 rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
 (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make check-views`),
 and then does the same for the change on top of it, for the 1 GHz grade and for the gated block. Any target runs
