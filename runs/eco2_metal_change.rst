@@ -56,6 +56,58 @@ a buffer across and two ``NOR2`` at the tag check, missed setup at SS by 16.4 ps
 the ``AOI21`` saves one stage and the inverter is faster than the buffer, and the flow's estimate rose from
 -1.6 to +30.4 ps.
 
+The mapping step prints each rerouted net's half-perimeter over its cells' places, before and after the change
+(``build/eco2/flow/logs/eco2_map.log``, from a rebuild of both layouts on e739614 whose final DEFs came out
+byte-identical to those signed off). The routed length is summed from the change's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Before (um)
+     - After (um)
+     - Routed (um)
+   * - ``eco2_below``
+     - 2
+     - new
+     - 67.55
+     - 68.99
+   * - ``eco2_match``
+     - 2
+     - new
+     - 12.37
+     - 12.59
+   * - ``eco2_match_n``
+     - 2
+     - new
+     - 1.03
+     - 1.13
+   * - ``eco2_confident``
+     - 2
+     - new
+     - 0.70
+     - 1.01
+   * - ``_18127_`` (close)
+     - 6
+     - 21.11
+     - 33.91
+     - 37.43
+   * - ``_18150_``
+     - 2
+     - 1.73
+     - 11.88
+     - 13.06
+   * - ``_41613_``, ``_41614_``
+     - 3
+     - 0.43, 0.59
+     - 13.45
+     - 13.62, 13.98
+
+The net across, ``eco2_below``, is longer than the 28 um reach of the spares, which bounds only the wires
+between the cone and an island (plan, *Spare cells and metal-only changes*, and review row S7). The change's
+timing at SS holds it.
+
 Sign-off
 --------
 
