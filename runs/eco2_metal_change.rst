@@ -57,8 +57,9 @@ the ``AOI21`` saves one stage and the inverter is faster than the buffer, and th
 -1.6 to +30.4 ps.
 
 The mapping step prints each rerouted net's half-perimeter over its cells' places, before and after the change
-(``build/eco2/flow/logs/eco2_map.log``, from a rebuild of both layouts from the sources of cecead1, whose final DEFs came out
-byte-identical to those signed off). The routed length is summed from the change's final DEF:
+(``build/eco2/flow/logs/eco2_map.log``). It was printed by a rebuild of both layouts from the sources of
+cecead1, whose final DEFs came out byte-identical to those signed off. The routed length is summed from the
+change's final DEF:
 
 .. list-table::
    :header-rows: 1
