@@ -24,6 +24,12 @@ Release 1.4 has two levels (plan, *Spare cells and metal-only changes*):
   changes of release 1.4). It rewires four spares on M1 to M5 and V1 to V4 and adds, moves and resizes no cell.
   Its RTL, bench and model patches are in ``eco/eco2``.
 
+The release commit is bcc5c99, which carries the annotated tag ``v1.4``. ``make signoff`` in a clean checkout of that
+commit signed off all six levels, the last five with ``--release``, and passed the own checks and the views
+check of each, in 4 h 17 min 24 s (run record *Release 1.4 from a clean checkout*). Every final DEF came out byte-identical
+to the one signed off before, releases 1.0 to 1.3 as released. Release 1.4 adds two own checks: the spare check
+reads the nets of every spare input, and ``make cg-btb-data-proof`` proves the gated BTB's write data.
+
 Sign-off
 ~~~~~~~~
 
@@ -96,12 +102,10 @@ What was not checked, or rests on estimates
 
 Everything listed for release 1.3 holds. Besides that:
 
-- ``make signoff`` of all six levels from a clean checkout of the release commit was not run; the two new levels
-  were signed off from empty build folders in the working tree, and releases 1.0 to 1.3 were rebuilt to their
-  final DEFs in a clone (run record *Release 1.4 status*).
-- Review rows S5 (a flop for the AXI clock), S6 (hold cells within reach), S7 (the wire between two islands),
-  S8 (an open spare input) and S9 (the in-flight rebuild) stay open (*Design review*).
-- A change that takes a spare flop was planned but not made or signed off.
+- Review rows S5 and S6 stay open (*Design review*). A change that takes a spare flop, on either clock, was
+  planned but not made or signed off, and no hold repair from spares was run.
+- The change's net between its two islands is 67.6 um, beyond the spares' 28 um reach, and is held only by the
+  change's timing at SS (review row S7).
 
 
 Release 1.3

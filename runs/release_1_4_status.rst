@@ -1,8 +1,9 @@
 Release 1.4 status
 ==================
 
-Both new levels are signed off with ``--release``; the run of all six levels from a clean checkout was not made.
-This record lists what was run for the release and what was not.
+Both new levels are signed off with ``--release``, and ``make signoff`` of all six levels from a clean checkout
+of bcc5c99 passed (run record *Release 1.4 from a clean checkout*). This record lists every run made for the
+release.
 
 Runs
 ----
@@ -50,9 +51,9 @@ Runs
      - passed, exit status 0, in 20 min 39 s, package installs included; 160 tests of the own checks, the
        model's tests, every flow step through placement and ``btb-data proof: PASS``
 
-Not run
--------
+The release run
+---------------
 
-- ``make signoff`` of all six levels from a clean checkout of the release commit, and so no record of its time.
-  The earlier levels were rebuilt to identical layouts, but their sign-off was not repeated on this commit.
-- The annotated tag ``v1.4`` waits for that run.
+``make signoff`` in a fresh clone of bcc5c99 with an empty ``HOME`` signed off all six levels in 4 h 17 min 24 s
+(*Release 1.4 from a clean checkout*). A first start of that run on b687857 was stopped in its second level, so
+that the release commit could carry the closed review rows, the BTB write-data proof and the shorter CI.

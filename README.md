@@ -17,16 +17,18 @@ of release 1.1 built anew with clock gates on its register banks, in `build/cg` 
 `signoff/frp_cg.toml`). The 1 GHz grade is not gated. `make signoff` from a clean checkout rebuilds all four
 layouts to GDS and views and gives **SIGNOFF PASS** for each, the last three with `--release`, and every own check
 and the check of the hand-off views pass on each (`runs/release_1_3.rst`, 94 min 23 s from a clean checkout of
-9d9b1eb). No sign-off item is open. `signoff/pending` holds two project rows, the survivors of review draws of
-mutants in new gate enables, which no sign-off check fails on. `doc/release.rst` gives the history and contents of
+9d9b1eb). `doc/release.rst` gives the history and contents of
 each release and what rests on estimates.
 
-**Release 1.4 is signed off.** The block with spare cells (`frp_sp`, `build/sp`, `spares/`) is release 1.3's
+**Release 1.4 is signed off** (commit bcc5c99, tag `v1.4`). The block with spare cells (`frp_sp`, `build/sp`, `spares/`) is release 1.3's
 gated block built anew with 118 islands of spares and 15 spare clock gates, and the metal-only change on it
 (`frp_eco2`, `eco/eco2`) fixes review finding E6 by rewiring four spares on M1 to M5; it adds, moves and resizes
 no cell. Both give **SIGNOFF PASS** with `--release`, with every own check and the views check passing
-(`runs/sp_closure.rst`, `runs/eco2_metal_change.rst`, commit 307adcc). `make signoff` of all six levels from a
-clean checkout was not run for this release; `runs/release_1_4_status.rst` says what was run instead.
+(`runs/sp_closure.rst`, `runs/eco2_metal_change.rst`, commit 307adcc). `make signoff` from a clean checkout of
+bcc5c99 rebuilds all six layouts to GDS and views and gives **SIGNOFF PASS** for each, the last five with
+`--release`, and every own check and the views check pass on each (`runs/release_1_4.rst`, 4 h 17 min 24 s). Every final
+DEF comes out as signed off. `signoff/pending` holds one project row, the sweep row's mutant survivor, which the
+gated block's frozen bench misses and the change's bench catches.
 
 ## Targets and results
 
