@@ -11,7 +11,7 @@ write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT).lef
 # The abstract obstructs the whole bounding box, and a little past its south and north edges. The notch
 # belongs to the core's floorplan, so each obstruction is cut to the two rectangles of the L.
 set side $::env(OUTLINE_SIDE)
-set notch [expr {$side / 3.0}]
+set notch [notch_of $side]
 set low [expr {$side - $notch}]
 set parts [list [list 0 0 $side $low] [list $notch $low $side $side]]
 set file [open $::env(FLOW_OUT).lef]

@@ -14,10 +14,12 @@ foreach inst [$block getInsts] {
 set l_area [expr {($cell_area + $::env(MACRO_AREA)) / $::env(UTILIZATION)}]
 if {$::env(OUTLINE_SIDE) ne ""} {
   set side $::env(OUTLINE_SIDE)
+} elseif {$::env(NOTCH_SIDE) ne ""} {
+  set side [expr {ceil(sqrt($l_area + $::env(NOTCH_SIDE) ** 2) / 0.27) * 0.27}]
 } else {
   set side [expr {ceil(sqrt($l_area * 9.0 / 8.0) / 0.81) * 0.81}]
 }
-set notch [expr {$side / 3.0}]
+set notch [notch_of $side]
 set low [expr {$side - $notch}]
 puts [format "outline: cells %.1f um2, L %.1f um2, box %.2f um, notch %.2f um" $cell_area $l_area $side $notch]
 

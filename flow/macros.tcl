@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set side [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set notch [expr {$side / 3.0}]
+set notch [notch_of $side]
 set channel $::env(CHANNEL)
 
 # Macros stacked in a column stand two M4 tracks apart. Flush, a pin on the lowest track of the upper macro
@@ -33,8 +33,8 @@ proc put {inst x y orient} {
 }
 
 # footprint slots
-# Four rows of facing pairs flush with the east and north edges, read and written across one channel.
-set slots [macros_of fakeram7_64x256]
+# Rows of facing pairs flush with the east and north edges, read and written across one channel.
+set slots [macros_of $::env(SLOT_MACRO)]
 lassign [size_of [lindex $slots 0]] width height
 set index 0
 foreach inst $slots {
@@ -100,8 +100,14 @@ set flush [expr {round(0.27 * $dbu)}]
 set grid [expr {round([[$block getTech] getManufacturingGrid])}]
 set macros [concat $slots $tags $ways $queue]
 set faults {}
-if {[llength $macros] != 20} {
-  lappend faults "found [llength $macros] macros, not 20"
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {[llength $macros] != $macro_count} {
+  lappend faults "placed [llength $macros] of $macro_count macros"
 }
 foreach inst $macros {
   set name [$inst getName]

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set side [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set notch [expr {$side / 3.0}]
+set notch [notch_of $side]
 
 proc ports_like {patterns} {
   set found {}
@@ -66,7 +66,7 @@ spread [ports_like $::env(PINS_SOUTH)] south [expr {$queue_right + 2}] [expr {$s
 
 # east edge
 # Snoop, AXI and phase pins lie below the footprint slots.
-set slot_bottom [lindex [macro_span fakeram7_64x256 y] 0]
+set slot_bottom [lindex [macro_span $::env(SLOT_MACRO) y] 0]
 spread [ports_like $::env(PINS_EAST)] east 2 [expr {$slot_bottom - 2}]
 
 # every port placed

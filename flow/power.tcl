@@ -41,7 +41,7 @@ add_pdn_connect -grid dense -layers {M7 M8}
 # slot macro grid
 # The slot macros draw the least for their area. Denser straps over them took the tracks that reach their
 # pin edges and overflowed the slot channel, so M5 straps alone join their M4 pins to the core grid's M6.
-define_pdn_grid -name slots -macro -cells {fakeram7_64x256} -voltage_domains CORE \
+define_pdn_grid -name slots -macro -cells [list $::env(SLOT_MACRO)] -voltage_domains CORE \
   -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_stripe -grid slots -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5 -starts_with POWER
 add_pdn_connect -grid slots -layers {M4 M5}

@@ -25,6 +25,14 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The notch is a third of the box, unless the core floorplan gives it a side of its own.
+proc notch_of {side} {
+  if {$::env(NOTCH_SIDE) ne ""} {
+    return $::env(NOTCH_SIDE)
+  }
+  expr {$side / 3.0}
+}
+
 # parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops drop analysis, so they take the extraction rules' values.

@@ -47,14 +47,19 @@ def check_layout_utilization(layout, floorplan, faults, notes):
                  f"macros {macros:.0f} um2), {with_taps:.1f}% with taps")
 
 
-def check_outline(layout, faults, notes):
+def check_outline(layout, config, faults, notes):
     notch = layout.notch
     if notch is None:
         faults.append("the outline has no notch at the north-west corner")
         return
     width = layout.die_box[2] - layout.die_box[0]
     height = layout.die_box[3] - layout.die_box[1]
-    if abs((notch[2] - notch[0]) - width / 3) > 0.5 or abs((notch[3] - notch[1]) - height / 3) > 0.5:
+    # The notch is a third of the box, unless the settings give its side.
+    if config.get("NOTCH_SIDE"):
+        side = float(config["NOTCH_SIDE"])
+        if abs((notch[2] - notch[0]) - side) > 0.005 or abs((notch[3] - notch[1]) - side) > 0.005:
+            faults.append(f"the notch is not {side:.2f} um in width and height")
+    elif abs((notch[2] - notch[0]) - width / 3) > 0.5 or abs((notch[3] - notch[1]) - height / 3) > 0.5:
         faults.append("the notch is not a third of the box in width and height")
     notes.append(f"box {width:.2f} x {height:.2f} um, notch {notch[2] - notch[0]:.2f} x {notch[3] - notch[1]:.2f} um")
     blocked = any(inside_rect(notch, grow(box, 0.001)) for box in layout.placement_blockages)
@@ -262,7 +267,7 @@ def main():
 
     faults = []
     notes = []
-    check_outline(placed, faults, notes)
+    check_outline(placed, config, faults, notes)
     if placed.notch is not None:
         check_utilization(floorplan, config, faults, notes)
         check_layout_utilization(placed, floorplan, faults, notes)

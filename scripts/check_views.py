@@ -626,7 +626,9 @@ def check_lef(args, session, lines):
         return faults
     width, height, kind = session.first("size")
     width, height = float(width), float(height)
-    notch = (0.0, height - height / 3, width / 3, height)
+    config = read_config(args.settings)
+    side = float(config["NOTCH_SIDE"]) if config.get("NOTCH_SIDE") else None
+    notch = (0.0, height - side, side, height) if side else (0.0, height - height / 3, width / 3, height)
     lines.append(f"{args.design}.lef: {kind} {width:.2f} x {height:.2f} um, notch x 0 to {notch[2]:.2f}, "
                  f"y {notch[1]:.2f} to {height:.2f} um")
     if args.layout:
@@ -634,8 +636,7 @@ def check_lef(args, session, lines):
         if drawn is None:
             faults.append(f"{args.layout} has no notch")
         elif max(abs(a - b) for a, b in zip(drawn, notch)) > 0.01:
-            faults.append(f"the layout's notch {drawn} is not the north-west third of the abstract")
-    config = read_config(args.settings)
+            faults.append(f"the layout's notch {drawn} is not the north-west notch of the abstract")
     sides = {edge: config.get(f"PINS_{edge.upper()}", "").split() for edge in ("west", "south", "east", "north")}
     layers = pin_layers(args.pins)
     if not layers:

@@ -31,11 +31,18 @@ def test_good_layout_passes():
     ("floorplan_pin_on_notch.def", "floorplan.env", "lies on the notch edge"),
     ("floorplan_broken_chain.def", "floorplan.env", "does not end at scan_out[0]"),
     ("floorplan_good.def", "floorplan_target_52.env", "is not within 2 points of 52%"),
+    ("floorplan_good.def", "floorplan_notch_other.env", "the notch is not 78.03 um in width and height"),
 ])
 def test_bad_layout_fails(layout, settings, message):
     result = run_check(layout, settings)
     assert result.returncode == 1, result.stdout + result.stderr
     assert message in result.stdout
+
+
+def test_notch_of_its_own_side_passes():
+    result = run_check("floorplan_good.def", "floorplan_notch_side.env")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "notch 30.24 x 30.24 um" in result.stdout
 
 
 def test_signal_layers_above_m7_fail():
