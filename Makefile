@@ -31,10 +31,10 @@ export RTL_FILES FUNC_SDC SYNTH_DIR REPORTS OUTLINE_SIDE
 # A stamp is rewritten only when its file's content changes, so that steps rerun on edits, not on dates.
 stamp = $(addprefix $(HASH)/,$(addsuffix .sha,$(1)))
 
+# Levels that run side by side share the stamps of the sources, so each writes its own temporary file.
 $(HASH)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $* > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -89,6 +89,7 @@ include eco/eco.mk
 include grade/grade.mk
 include gating/gating.mk
 include spares/spares.mk
+include m14/m14.mk
 
 $(FINAL).odb: $(B)/10_eco.odb $(SETUP) $(call stamp,flow/final.tcl flow/reports.tcl)
 	$(call run_stage,$<,flow/final.tcl)
@@ -151,12 +152,16 @@ VIEWS_LIBERTY = $(VIEWS_CHECK)/liberty
 check_libs    = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(VIEWS_LIBERTY)/$(notdir $(lib)),$(lib)))
 SEQ_LIBS      = $(foreach lib,$(LIBS_slow) $(LIBS_fast),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 
+# Every macro has one clock pin, except the retire-queue macros, which have a read and a write clock.
+MACRO_CLOCK_PINS ?= 22
+
 check-views: views
 	mkdir -p $(VIEWS_LIBERTY)
 	for lib in $(SEQ_LIBS); do \
 	  grep -v 'when : "(ENA) + (!ENA \* SE)";' $$lib > $(VIEWS_LIBERTY)/$$(basename $$lib); \
 	done
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --macros $(MACROS) \
+	  --macro-clock-pins $(MACRO_CLOCK_PINS) \
 	  --libs slow $(call check_libs,$(LIBS_slow)) --libs fast $(call check_libs,$(LIBS_fast)) \
 	  --tech-lef $(TECH_LEF) --layout $(FINAL).def --signoff $(SIGNOFF_SLACK) --jobs 4 --out $(VIEWS_CHECK)
 
@@ -164,20 +169,49 @@ check-views: views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
-# make signoff signs off release 1.0, then the engineering change on top of it, then the speed grade, then the
-# gated block, then the block with spare cells and the metal-only change on it.
+# make signoff signs off every level in five sequences, three at a time: release 1.0 and its engineering
+# change, the block with spare cells and its metal-only change, the derivative, the gated block, and the speed
+# grade. Every layout keeps its pinned thread count, so a level's result does not depend on what runs beside
+# it. The sources of all levels are brought up to date first, and each sequence writes its own log.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_JOBS   ?= 3
+SIGNOFF_LOGS    = build/signoff/logs
 
 signoff:
-	rm -f build/signoff/levels.failed
-	$(MAKE) --no-print-directory signoff-level || echo "release 1.0" >> build/signoff/levels.failed
-	$(MAKE) --no-print-directory eco-signoff-level || echo "$(ECO)" >> build/signoff/levels.failed
-	$(MAKE) --no-print-directory grade-signoff-level || echo "$(GRADE)" >> build/signoff/levels.failed
-	$(MAKE) --no-print-directory cg-signoff-level || echo "$(CG)" >> build/signoff/levels.failed
-	$(MAKE) --no-print-directory sp-signoff-level || echo "$(SP)" >> build/signoff/levels.failed
-	$(MAKE) --no-print-directory eco2-signoff-level || echo "$(ECO2)" >> build/signoff/levels.failed
+	rm -rf build/signoff/levels.failed $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory eco-src grade-src cg-src sp-src eco2-src $(M14)-src
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-release signoff-spares signoff-$(M14) signoff-$(CG) \
+	  signoff-$(GRADE)
 	@if [ -e build/signoff/levels.failed ]; then echo "failed: $$(cat build/signoff/levels.failed)"; exit 1; fi
+
+# One sequence: its levels in order, each named in levels.failed when it fails.
+define signoff_sequence
+	@echo "$$(date -u +%H:%M:%S) $@ starts"
+	@for level in $(1); do \
+	  target=$${level%%:*}; name=$${level#*:}; \
+	  echo "$$(date -u +%H:%M:%S) $$name starts" >> $(SIGNOFF_LOGS)/$@.log; \
+	  $(MAKE) --no-print-directory -j1 $$target >> $(SIGNOFF_LOGS)/$@.log 2>&1 \
+	    || echo "$$name" >> build/signoff/levels.failed; \
+	  echo "$$(date -u +%H:%M:%S) $$name ends" >> $(SIGNOFF_LOGS)/$@.log; \
+	done
+	@echo "$$(date -u +%H:%M:%S) $@ ends"
+endef
+
+signoff-release:
+	$(call signoff_sequence,signoff-level:release-1.0 eco-signoff-level:$(ECO))
+
+signoff-spares:
+	$(call signoff_sequence,sp-signoff-level:$(SP) eco2-signoff-level:$(ECO2))
+
+signoff-$(M14):
+	$(call signoff_sequence,$(M14)-signoff-level:$(M14))
+
+signoff-$(CG):
+	$(call signoff_sequence,cg-signoff-level:$(CG))
+
+signoff-$(GRADE):
+	$(call signoff_sequence,grade-signoff-level:$(GRADE))
 
 # The command and the checks sit on lines of their own, so that make -n prints the command and runs nothing.
 signoff-level: views
@@ -221,10 +255,10 @@ $(PICTURE): $(FINAL).odb $(call stamp,scripts/picture.tcl)
 	  -resize 800x800 -colors 32 PNG8:$@
 
 # continuous integration
-# Two groups run side by side, each a sequence of its own levels whose steps run one at a time, as their stages
-# are written for. The output of the two groups interleaves.
+# Three groups run side by side, each a sequence of its own levels whose steps run one at a time, as their
+# stages are written for. The output of the groups interleaves.
 ci:
-	$(MAKE) --no-print-directory -j2 -O ci-released ci-spares
+	$(MAKE) --no-print-directory -j3 -O ci-released ci-spares ci-$(M14)
 
 ci-released:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -261,9 +295,18 @@ ci-spares:
 	signoff run signoff/$(DESIGN)_$(ECO2).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO2)_ci
 	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
+ci-$(M14):
+	$(MAKE) -j1 $(M14)-src
+	signoff run signoff/$(DESIGN)_$(M14).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(M14)_ci
+	$(MAKE) -j1 $(M14)-place
+	$(MAKE) -j1 $(M14)-equivalence
+	$(MAKE) -j1 $(M14)-early
+	$(MAKE) -j1 $(M14)-check-floorplan
+
 include scripts/checks.mk
 
 clean:
 	rm -rf $(B)
 
-.PHONY: synth floorplan place cts route eco final views signoff signoff-level eco-src check-floorplan early equivalence picture ci ci-released ci-spares clean FORCE
+.PHONY: synth floorplan place cts route eco final views signoff signoff-level signoff-release signoff-spares \
+  signoff-$(M14) signoff-$(CG) signoff-$(GRADE) eco-src check-floorplan early equivalence picture ci ci-released ci-spares ci-$(M14) clean FORCE

@@ -297,6 +297,10 @@ is full. The delta is taken modulo 2^48.
 
 The tag word of index i is row i[7:0] of tag macro i[8]. The slot word is row i[5:0] of slot macro i[8:6].
 
+The derivative of release 1.5 (level ``frp_m14``) holds the slots in two 256x256 macros. Its slot word of index i is
+row i[7:0] of slot macro i[8], as the tag word is. The mapping is not visible at the ports, and every port
+behaves cycle by cycle as in release 1.4's change.
+
 Footprint builder
    The builder keeps one open footprint: a region and up to eight slots in arrival order. A branch of the open
    region takes the next free slot, unless its offset is already there, all eight are used, or its target fits

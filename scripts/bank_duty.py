@@ -163,13 +163,17 @@ def selection(bank, duty):
     return "yes", ""
 
 # macro clock pins and the enable that makes an edge on each an access, by instance path below the block
-MACROS = [
-    *((f"u_fp_store.g_tag[{m}].u_tag", [("clk", "ce")]) for m in range(2)),
-    *((f"u_fp_store.g_slot[{m}].u_slot", [("clk", "ce")]) for m in range(8)),
-    *((f"u_btb.g_bank[{b}].g_way[{w}].u_way", [("clk", "ce")]) for b in range(2) for w in range(4)),
-    ("u_retire_queue.u_low", [("rclk", "re"), ("wclk", "we")]),
-    ("u_retire_queue.u_high", [("rclk", "re"), ("wclk", "we")]),
-]
+def macro_pins(slot_macros):
+    return [
+        *((f"u_fp_store.g_tag[{m}].u_tag", [("clk", "ce")]) for m in range(2)),
+        *((f"u_fp_store.g_slot[{m}].u_slot", [("clk", "ce")]) for m in range(slot_macros)),
+        *((f"u_btb.g_bank[{b}].g_way[{w}].u_way", [("clk", "ce")]) for b in range(2) for w in range(4)),
+        ("u_retire_queue.u_low", [("rclk", "re"), ("wclk", "we")]),
+        ("u_retire_queue.u_high", [("rclk", "re"), ("wclk", "we")]),
+    ]
+
+
+MACROS = macro_pins(8)
 
 DUT = "bench.dut"
 NUMBER = re.compile(r"\d+'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ]+|\d+|'[01xzXZ]")
@@ -390,7 +394,9 @@ def main():
     parser.add_argument("--table", required=True, help="bank table to write (TSV)")
     parser.add_argument("--macro-table", help="macro access table to write (TSV)")
     parser.add_argument("--change-table", help="table of the share of cycles in which each bank changes (TSV)")
+    parser.add_argument("--slot-macros", type=int, default=8, help="footprint slot macros in the design")
     args = parser.parse_args()
+    MACROS[:] = macro_pins(args.slot_macros)
 
     os.makedirs(args.out, exist_ok=True)
     banks = expand(BANKS)

@@ -1,0 +1,76 @@
+include = "signoff/frp_m14.limits.toml"
+design = "m14/design.json"
+
+[files]
+synth = "build/m14/flow/synth/frp.v"
+def = "build/m14/flow/11_final.def"
+gds = "build/m14/flow/views/frp.gds"
+
+# the runs that the change's twelve bench runs leave out, which the own check bench-runs also simulates
+[[extra_bench]]
+top = "frp_tb"
+files = ["build/m14/src/tb/frp_tb_pkg.sv", "build/m14/src/tb/frp_tb.sv"]
+inc = ["build/m14/src/tb"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=reset_axi", "+test=random_rebuild +seed=2"]
+
+# power goal of the block with spare cells of release 1.4, which the derivative keeps
+[[goal]]
+figure = "power_mw"
+max = 83.5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["m14/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[power]
+mode = "func"
+sources.VDD = [["M9", 7.500, 12.500], ["M9", 7.500, 62.500], ["M9", 7.500, 112.500], ["M9", 17.500, 12.500], ["M9", 17.500, 62.500], ["M9", 17.500, 112.500], ["M9", 57.500, 12.500], ["M9", 57.500, 62.500], ["M9", 57.500, 112.500], ["M9", 67.500, 12.500], ["M9", 67.500, 62.500], ["M9", 67.500, 112.500], ["M9", 107.500, 12.500], ["M9", 107.500, 62.500], ["M9", 107.500, 112.500], ["M9", 107.500, 162.500], ["M9", 117.500, 12.500], ["M9", 117.500, 62.500], ["M9", 117.500, 112.500], ["M9", 117.500, 162.500], ["M9", 157.500, 12.500], ["M9", 157.500, 62.500], ["M9", 157.500, 112.500], ["M9", 157.500, 162.500], ["M9", 167.500, 12.500], ["M9", 167.500, 62.500], ["M9", 167.500, 112.500], ["M9", 167.500, 162.500]]
+sources.VSS = [["M9", 32.500, 37.500], ["M9", 32.500, 87.500], ["M9", 42.500, 37.500], ["M9", 42.500, 87.500], ["M9", 82.500, 37.500], ["M9", 82.500, 87.500], ["M9", 82.500, 137.500], ["M9", 82.500, 187.500], ["M9", 92.500, 37.500], ["M9", 92.500, 87.500], ["M9", 92.500, 137.500], ["M9", 92.500, 187.500], ["M9", 132.500, 37.500], ["M9", 132.500, 87.500], ["M9", 132.500, 137.500], ["M9", 132.500, 187.500], ["M9", 142.500, 37.500], ["M9", 142.500, 87.500], ["M9", 142.500, 137.500], ["M9", 142.500, 187.500], ["M9", 182.500, 37.500], ["M9", 182.500, 87.500], ["M9", 182.500, 137.500], ["M9", 182.500, 187.500], ["M9", 192.500, 37.500], ["M9", 192.500, 87.500], ["M9", 192.500, 137.500], ["M9", 192.500, 187.500]]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "AxPROT is ignored, address bits 1:0 are not decoded, and every writable bit lies in bits 3:0 of byte lane 0"
+
+[[fault]]
+name = "m14_bench_runs_catch_closed_counter_gates"
+build = '''sed -i 's/assign counter_load = events\[i\] || /assign counter_load = /' gating/rtl_1_a.patch'''
+command = "make m14-bench-runs"
+says = "bench runs: FAIL"
+
+[[fault]]
+name = "m14_bench_runs_catch_lost_rebuild"
+build = '''sed -i 's/^+  assign tag_hit = tag_match && .*;$/+  assign tag_hit = tag_match;/' eco/eco2/rtl.patch'''
+command = "make m14-bench-runs BENCH_RUNS='\"+test=rebuild\"'"
+says = "bench runs: FAIL"
