@@ -13,10 +13,12 @@ files = ["build/m14/src/tb/frp_tb_pkg.sv", "build/m14/src/tb/frp_tb.sv"]
 inc = ["build/m14/src/tb"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=reset_axi", "+test=random_rebuild +seed=2"]
 
-# power goal of the block with spare cells of release 1.4, which the derivative keeps
+# power goal, derived in the plan's section on the derivative: release 1.4's block with spare cells measured
+# 82.49 mW, and the six slot macros that the derivative drops drew 2.28 mW each by the fakeram views (13.7 mW);
+# 1.2 mW is left for a new placement and clock tree
 [[goal]]
 figure = "power_mw"
-max = 83.5
+max = 70.0
 
 [[macro]]
 name = "fakeram_256x64"
