@@ -1435,3 +1435,160 @@ core from the ungated part of the tree. A second layout hung each spare flop on 
 (82.548 mW), but left 30 spare flops undecided in equivalence. The spare flops therefore hang on spare clock
 gates, as above, which stop them outside reset and shift: the layout signed off draws 82.49 mW
 (``runs/sp_closure.rst``).
+
+Derivative with two slot macros
+-------------------------------
+
+Release 1.5 adds a derivative for a later chip, level ``frp_m14``. Its function is that of release 1.4's change
+(the replay threshold fix, finding E6), and every port behaves as there, cycle by cycle. The footprint slots move
+from eight ``fakeram7_64x256`` macros into two ``fakeram7_256x256`` macros of 33.25 by 84.0 um, which hold the
+same 131,072 bits in 5,586 um2 instead of 12,449 um2. The block has 14 macros and 12,422 um2 of macro area, and
+the L shrinks by about a quarter. Releases 1.0 to 1.4 are unchanged.
+
+The derivative is a new implementation from synthesis to the hand-off views in ``build/m14``. Its flow settings
+are ``m14/config.mk``, which include those of the block with spare cells, and its sign-off configuration is
+``signoff/frp_m14.toml``. ``make m14-TARGET`` runs any target on it.
+
+Sources
+~~~~~~~
+
+The sources are built in one place, ``build/m14/src``, by copying ``rtl``, ``tb``, ``model`` and ``tests`` and
+applying the patches in this order: release 1.1's change (``eco/eco1``), the gates (``gating``), release 1.4's
+change (``eco/eco2``) and the derivative's own (``m14/rtl.patch``). The last adds the wrapper
+``frp_sram_256x256`` and changes only the store's macro side. The slot word of index i is row i[7:0] of slot
+macro i[8], as the tag word is, so a slot access enables one of two macros and the read capture is a 2:1
+multiplexer. The port arbiter, its round robin, the read-modify-write and both sweeps are unchanged. The bench is
+that of release 1.4's change, unchanged, with a model of the 256x256 macro of the project's own
+(``m14/macros``).
+
+The bank table was measured again on the derivative's function over the change's workload run (``make
+m14-bank-table``, which writes ``m14/banks.tsv``). The duties of every bank are those of release 1.1's table. The
+only differences are the widths of three banks of macro controls that load every cycle, so the gate rule makes
+the same choices and the gate patches apply as they are. The spare islands are derived again by the same rules
+on the derivative's placement.
+
+Outline
+~~~~~~~
+
+The notch keeps its 78.03 um side, because the instruction TLB and L1-I tags do not change. The rest of the L
+follows from the starting utilization of 52% with the derivative's own cell area:
+
+.. math::
+
+   A_L = \frac{A_{cells} + 12{,}422\ \mu m^2}{0.52}, \qquad
+   s = \sqrt{A_L + 78.03^2}
+
+The first synthesis gave 5,024.6 um2 of standard cells at the floorplan, so *A*\ :sub:`L` is 33,551 um2 and *s*
+is 199.10 um, which the row grid rounds up to 199.26 um (``OUTLINE_SIDE``). The bounding box is 39,704 um2
+against 54,798 um2 for release 1.4, and the L 33,616 um2. The notch is now 39% of the box side, not a third, so
+the south leg is 121.23 um high and the east leg 121.23 um wide.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The macro script is that of the 20-macro block, with the slot macros found by type. Its rules give the
+arrangement below on the smaller L, with the same 14 um channels and 2 um halos. Positions are measured from
+the box's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Group
+     - Extent x, y (um)
+     - Arrangement
+   * - Slot macros
+     - 118.76 to 199.26, 115.25 to 199.25
+     - One facing pair in the north-east corner, flush with the east and north edges. The 14 um channel holds
+       the 2:1 read multiplexer and the write-data fan-out.
+   * - Tag macros
+     - 78.03 to 86.96, 115.15 to 199.25
+     - A column against the notch's east edge, pins east, beside the decompressor and the corner registers.
+   * - BTB macros
+     - 0 to 94.88, 0 to 84.10
+     - Two banks of two rows of facing pairs in the south-west corner, as before.
+   * - Retire queue
+     - 108.88 to 139.60, 0 to 28.00
+     - One facing pair on the south edge, a channel's width east of the BTB.
+
+Between the tag column and the slot pair lie 31.8 um for the store's read-modify-write and the decompressor.
+The slot channel is 84 um long and, being 14 um wide as before, offers about 900 north-south tracks on M3, M5
+and M7 against 256 read bits.
+
+Replay path
+~~~~~~~~~~~
+
+The replay pipeline keeps its stages, so the bound of 7 cycles from the input register of the region entry is
+met by the same count as before, with 5 stages planned and the bench measuring 6 cycles to the first searchable
+slot. Only the wires shrink. A slot macro's read data leaves its pins in the channel (x 152 to 166 um), passes
+the 2:1 multiplexer into the read capture registers beside it, and then runs to the decompressor at the inner
+corner. From the channel's middle to the inner corner is about 80 um west and 36 um south, about 115 um against
+190 um in the 20-macro block, so the corner is still turned within one cycle of that register stage.
+
+Pins
+~~~~
+
+Pins keep their edges. No pin faces the notch or the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Mean pitch (um)
+   * - West, below the notch
+     - ``clk`` at half the box height (99.63 um), ``fetch_*`` between the BTB and the notch
+     - 110
+     - 86.1 to 119.2
+     - 0.30
+   * - South
+     - ``retire_*``, ``rst_core_n``, ``rst_axi_n``, ``scan_*``, east of the retire queue
+     - 138
+     - 141.6 to 197.3
+     - 0.40
+   * - East, below the slot macros
+     - ``snoop_*``, ``s_axi_*``, ``axi_phase``
+     - 151
+     - 2.0 to 113.3
+     - 0.74
+
+The west and east pins lie on M4 and the south pins on M5, whose track pitches are well under these figures. The fetch
+pins have the tightest span, 33 um, because the BTB macros take the lower 84 um of the west edge.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches. The dense macro grid covers the queue, tag and BTB macros as
+before, and the slot grid's M5 straps now join the 256x256 macros' M4 pins. The feed points follow from the same
+bump grid over the smaller L, one on each M9 strap under a pad of its net (``scripts/bump_sources.py``).
+
+The drop analysis assumes 3.0 mW for each 256x256 macro, twice the 64x256 figure, since it has four times the
+rows, and keeps 1.5 mW and 0.6 mW for the others (21.6 mW for the 14 macros, an estimate). A slot macro then
+draws 1.07 W/mm2 against 0.96 W/mm2 for a 64x256 macro, spread over 84 um of height. The densest region is still
+the BTB block, whose grid and bumps are unchanged relative to the south-west corner.
+
+Clock tree
+~~~~~~~~~~
+
+The clock port stays at half the box height on the west edge, 99.63 um. The farthest sinks, at the north-east
+and south-east corners, are 299 um away by Manhattan distance against 358 um before, so the insertion delay
+drops by about a sixth from release 1.4's 284 ps (an estimate). The tree rules are unchanged. A shorter tree
+brings the macro clock pins and their input registers closer in arrival, and each macro input still has its
+register set ahead of the fan-out, so hold at the macro pins at FF is repaired as before. There are 16 macro
+clock pins.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Release 1.4's block with spare cells draws 82.49 mW over the workload. By the fakeram views each macro draws
+the same energy at every clock edge, whatever its size, and a slot macro drew 2.28 mW. Dropping six of them
+saves 13.7 mW, and the expected power is 68.8 mW. ``signoff/frp_m14.toml`` holds a goal of at most 70.0 mW on
+``power_mw``. The 1.2 mW above the figure are for the new placement and tree. The goal was committed after the
+first layout of the derivative was built and before its power was measured.
+
+Most of that saving comes from having six fewer macros in the views, not from a measured property of larger
+SRAMs. The fakeram views give the 64x256 and the 256x256 macro the same energy a clock edge and the same access
+time, whereas a real 256x256 SRAM costs more per access than a 64x256 one. The macro power of the derivative is
+therefore an estimate, and so is every power figure that includes it.
