@@ -214,15 +214,17 @@ Everything listed for releases 1.0 and 1.1 holds for the gated block, whose benc
 Besides that:
 
 - Every power figure that includes the macros is an estimate, and so is the saving that gates on the macro
-  clocks would give. The enable duties that chose the banks come from the workload alone.
+  clocks would give. The enable duties that chose the banks, and the expected power, come from the workload
+  alone.
 - Two high-duty banks, ``values[0]`` of the counters and ``last_region`` of the replay unit, lose about 7 uW
   together, because the tree gave their gates larger cells than the rule priced (finding C8 in *Design
   review*).
-- Hold at FF is +6.8 ps in shift and +8.2 ps in ``func``, thinner than release 1.1's.
-- Review draws of mutants on the gated RTL leave two survivors in new gate enables and eight in logic
-  unchanged since release 1.1 (run record *Gated block: closure and sign-off*). The bench is frozen, so none got
-  a better test. The sweep row's survivor stands in ``signoff/pending``. The BTB write data's was proved
-  equivalent in release 1.4 (``make cg-btb-data-proof``).
+- Hold at FF is +6.8 ps in shift and +8.2 ps in ``func``, thinner than release 1.1's, and setup at SS is
+  +59.7 ps against +149.6 ps in release 1.1.
+- Review draws of mutants on the gated RTL (``--seed 2`` to ``--seed 5``) leave two survivors in new gate
+  enables and eight in logic unchanged since release 1.1 (run record *Gated block: closure and sign-off*). The
+  bench is frozen, so none got a better test. The sweep row's survivor stands in ``signoff/pending``. The BTB
+  write data's was proved equivalent in release 1.4 (``make cg-btb-data-proof``).
 - Each gate's place beside its bank is measured against the mean location of its flops (median 3.9 um,
   largest 29.1 um), with no limit of the specification to hold it to.
 
@@ -321,10 +323,12 @@ What was not checked, or rests on estimates
 Everything listed for releases 1.0 and 1.1 holds for the grade, whose RTL and bench are those of release 1.1.
 Besides that:
 
-- The VSS drop leaves 0.10 points of the 2% to the levels above. One attempt to widen the margin, M7 straps at
-  twice the density, raised the drop and was not taken.
-- The port budgets of the grade are requirements on the 1 GHz core. With the retire wire's 690 ps of release 1.0
-  the ``retire_valid`` paths would miss by about 96 ps.
+- The VSS drop leaves 0.10 points of the 2% to the levels above. The south band below the lowest VSS bump row
+  reads 9 to 13 mV. One attempt to widen the margin, M7 straps at twice the density, raised the drop to 2.13% on
+  VSS and was not taken, so the grid of release 1.0 stays (run record *1 GHz grade: closure and sign-off*).
+- The port budgets of the grade are requirements on the 1 GHz core. The worst ``retire_valid`` path has +42.4 ps
+  at 552 ps on the router's parasitics, and with the retire wire's 690 ps of release 1.0 it would miss by about
+  96 ps (finding G2 in *Design review*).
 - The bench is that of release 1.1, unchanged. Its weaknesses were not fixed for the grade.
 
 Release 1.1
@@ -433,11 +437,17 @@ Everything listed for release 1.0 holds for release 1.1. Besides that:
   loaded on the full pass condition instead of the tag check, changes no output.
 - Review draws ``--seed 2`` to ``--seed 5`` leave eight survivors in logic unchanged since release 1.0: four
   change no output, three are out of reach of a short run, and one, an epoch change in the merge cycle of a
-  close, is open (run record *Replay threshold: engineering change on the routed 1.0 layout*, *Mutants*).
-- The random runs do not require replays to happen, so the replay path rests on the directed runs.
+  close, is open because the specification gives no close latency to aim a write at that cycle (run record
+  *Replay threshold: engineering change on the routed 1.0 layout*, *Mutants*). The 1.1 bench catches the other
+  21 of the draws' 29 survivors, and the frozen 1.0 bench still misses them.
+- The random runs check every prediction they see but do not require replays to happen. A design that never
+  replays passes them, so the replay path rests on the directed runs.
 - ``+test=threshold`` writes the threshold around a tag check only with the store port free.
 - No random traffic runs with a threshold other than 0, and every region of the random runs has the same
   address bits 47:38.
+- A footprint whose confidence is below the threshold is never replayed, so it stays in the store until a
+  snoop, an epoch change or another region's close replaces it (finding E6 in *Design review*). The metal-only
+  change of release 1.4 fixes it.
 
 Release 1.0
 -----------
@@ -549,14 +559,21 @@ What was not checked, or rests on estimates
 - The SRAM macros have typical-only timing views that state no internal clock delay. Every timing figure
   through a macro, the skew and macro clock arrivals, the timing models and the SDC's 10% derate on the macros
   rest on them and are estimates. Their power is the specification's estimate, spread evenly.
-- The kit's DRC deck runs on a sample of the die, 116 of 576 windows of 10 um.
+- The kit's DRC deck runs on a sample of the die, 116 of 576 windows of 10 um, so the widened M8 and M9 straps
+  and the vias of the dense macro grid were checked only there (run record *Grid: static IR drop*).
 - The own scan-shift and four-state simulations map the LVT and SLVT cells onto the kit's RVT models, which are
   the only functional models it ships, and the clock gate onto a model of the project's own.
 - In shift mode an OpenSTA timer needs the kit's clock-gate Liberty without the condition on its clock arc,
   as sign-off reads it (integration notes, *Known weaknesses*).
 - The hand-off SPEF is the router's extraction, not sign-off's. On the released layout the worst paths agree
-  within 0.5 ps.
+  within 0.5 ps. On the layout before it, the worst setup path inside the block read 75.2 ps against
+  sign-off's 91.0 ps, and hold read 1.0 ps better at FF (run record *Hand-off views*).
 - No timing model is written for shift mode or for the typical corner.
 - Flat timing with the core was not run. The block's hold margin is +8.6 ps at FF.
+- Global routing leaves 22 gcell edges over the routing reserve, and detailed routing ends with no violation
+  (run record *Reset phase change: rebuild and closure*).
+- Layout repair moves most logic to RVT, 70.9% of the 60,078 cells, where the plan expected LVT first. No target is
+  affected, and every flop and clock buffer is LVT or SLVT.
+- M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6 (run record *Clock tree*).
 
 Nothing is open: the pending list of the sign-off configuration is empty.

@@ -27,8 +27,7 @@ no cell. Both give **SIGNOFF PASS** with `--release`, with every own check and t
 (`runs/sp_closure.rst`, `runs/eco2_metal_change.rst`, commit 307adcc). `make signoff` from a clean checkout of
 bcc5c99 rebuilds all six layouts to GDS and views and gives **SIGNOFF PASS** for each, the last five with
 `--release`, and every own check and the views check pass on each (`runs/release_1_4.rst`, 4 h 17 min 24 s). Every final
-DEF comes out as signed off. `signoff/pending` holds one project row, the sweep row's mutant survivor, which the
-gated block's frozen bench misses and the change's bench catches.
+DEF comes out as signed off.
 
 ## Targets and results
 
@@ -70,57 +69,36 @@ testbench.
 
 ## Known weaknesses
 
-- Release 1.4: no change that takes a spare flop, and no hold repair from spares, was run (review rows S5 and
-  S6 in `doc/design_review.rst`). The change's net between its two islands is 67.6 um, beyond the 28 um reach of
-  the spares, and only its timing at SS holds it (S7). The change's worst path is its own, +58.6 ps at SS, and
-  the changed block's views, with the router's extraction, read it at +30.6 ps.
+These are the weaknesses that an integrator of any release must know. The others, from each release's history
+and from inside the block, are listed in `doc/release.rst` under *What was not checked, or rests on estimates*.
 
-- Release 1.3: two high-duty banks, `values[0]` of the counters and `last_region` of the replay unit, lose about 7
-  uW together on the larger gates that the tree gave them (finding C8 in `doc/design_review.rst`).
-- Release 1.3: hold at FF is +6.8 ps in shift and +8.2 ps in func, and setup at SS +59.7 ps, against +149.6 ps in
-  release 1.1. The macro clocks are not gated. By the views, gates there could remove up to 30.75 mW more, an
-  estimate that rests on the typical-only macro views (plan, section *Clock gating*).
-- Release 1.3: the gate rule and the expected power rest on enable duties from the workload run alone.
-- Release 1.3: review draws of mutants (`--seed 2` to `--seed 5`) leave two survivors in new gate enables and
-  eight in logic unchanged since release 1.1 (`runs/cg_closure.rst`). The bench is frozen, so none got a better
-  test. The sweep row's stays in `signoff/pending`; the BTB write data's is an equivalent mutant, which `make
-  cg-btb-data-proof` proves.
-- 1 GHz grade: the VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above the block. The south band
-  below the lowest VSS bump row reads 9 to 13 mV. Doubling the M7 straps made it worse (2.13%), so the grid of
-  release 1.0 stays (`runs/grade_closure.rst`).
-- 1 GHz grade: its port budgets are 0.8 times the specified ones, as requirements on the 1 GHz core. The worst
-  `retire_valid` path has +42.4 ps at 552 ps, so it would miss by about 96 ps if the retire wire across the core
-  kept its 690 ps (finding G2 in `doc/design_review.rst`, `doc/integration.rst`).
-- 1 GHz grade: hold slack is +9.4 ps at FF in func and +8.6 ps in shift.
-- 1 GHz grade: its RTL is that of release 1.1, so the bench weaknesses listed for 1.1 below apply to it as well.
-  The bench is frozen for the grade.
-
-- The fakeram Liberty views state no internal clock delay, so the skew figure counts zero for the macros' own
-  clock paths. Every timing figure through a macro rests on its typical-only view.
-- The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT and
-  SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
+- The fakeram Liberty views are typical only and state no internal clock delay, so the skew and the macro clock
+  arrivals count zero for the macros' own clock paths. Every timing figure through a macro, and every power
+  figure that includes the macros, is an estimate. By the same views, gates on the macro clocks of release 1.3
+  could remove up to 30.75 mW more (plan, section *Clock gating*).
+- The hand-off SPEF is the router's extraction. On the final layout of release 1.0 its worst paths read within
+  0.5 ps of sign-off's, but on an earlier layout an inner path read 15.8 ps worse in setup and 1.0 ps better in
+  hold. The changed block of release 1.4 reads its worst path, the change's own, at +30.6 ps against sign-off's
+  +58.6 ps at SS.
 - In shift mode an OpenSTA timer passes no rising edge through the kit's clock gate while `scan_en` is high,
   because of a condition on the gate's clock arc in the kit's Liberty. Sign-off removes it, and so must an
   integrator's timer (`doc/integration.rst`).
-- The hand-off SPEF is the router's extraction. On the final layout its worst paths read within 0.5 ps of
-  sign-off's, but on an earlier layout an inner path read 15.8 ps worse in setup and 1.0 ps better in hold.
-- Hold slack is +8.6 ps at FF. Flat timing at the core level may read a few picoseconds less.
-- Global routing leaves 22 gcell edges over the routing reserve. Detailed routing ends with no violation.
-- The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the widened M8 and M9 straps
-  and the macro grids' vias were checked only in those windows.
-- M7 runs vertically only in the kit, so the clock trunk's horizontal runs lie on M6.
-- Release 1.1: sign-off's own mutant draw misses the compare and the threshold registers; review draws (`--seed
-  3`, `--seed 5`) reached them and were caught. Review draws `--seed 2` to `--seed 5` also found survivors in
-  logic unchanged since 1.0, which the 1.1 bench now catches but for eight: four that change no output, three out
-  of reach of a short run, and one open (an epoch change in the merge cycle of a close, which the specification
-  gives no latency to aim at). The 1.0 bench, which is frozen, has those survivors.
-- Release 1.1: the random runs check every prediction they see but do not require replays to happen (a design that
-  never replays passes them), so the replay path rests on the directed runs. The threshold is written around a tag
-  check only with the store port free, and no random traffic runs with a threshold other than 0.
-- Release 1.1: a footprint whose confidence is below the threshold is never replayed, so it stays in the store
-  until a snoop, an epoch change or another region's close replaces it (finding E6 in `doc/design_review.rst`).
-- Layout repair moves most logic to RVT (about 71% of cells), where the plan expected LVT first. No target is
-  affected, and every flop and clock buffer is LVT or SLVT.
+- Hold slack at FF is thin, from +6.8 ps (release 1.3 in shift) to +9.4 ps across the releases. Flat timing
+  with the core was not run and may read a few picoseconds less.
+- The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the GDS, with its widened M8
+  and M9 straps and the macro grids' vias, was checked only in those windows.
+- The kit ships functional Verilog for RVT cells only. The scan-shift and four-state simulations map the LVT and
+  SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
+- 1 GHz grade: its port budgets, 0.8 times the specified ones, are requirements on the 1 GHz core. The worst
+  `retire_valid` path has +42.4 ps at 552 ps on the router's parasitics, so it would miss by about 96 ps if the
+  retire wire across the core kept its 690 ps (finding G2 in `doc/design_review.rst`, `doc/integration.rst`).
+- 1 GHz grade: the VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above the block. The south band
+  below the lowest VSS bump row reads 9 to 13 mV (`runs/grade_closure.rst`).
+- Release 1.4: no change that takes a spare flop, and no hold repair from spares, was run (review rows S5 and S6
+  in `doc/design_review.rst`).
+- `signoff/pending` holds one project row, a mutant in the sweep row's gate enable of release 1.3 (review draw
+  `--seed 2`). The gated block's frozen bench misses it, and case RB-D of the bench of release 1.4's change
+  catches it.
 
 ## Building and testing
 
