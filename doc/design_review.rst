@@ -12,7 +12,9 @@ change. The plan of the 1 GHz grade (G) was reviewed the same way, with the grad
 placed paths had been read and before closure. The clock gating plan of release 1.3 (C) was reviewed by an
 engineer who had no part in it, given the requirements, the plan and the RTL. The spare cells of release 1.4
 and its metal-only change (S5 to S9) were reviewed the same way, given the requirements, the plan and the
-change. Each finding below changed the plan
+change. The derivative of release 1.5 (D) was reviewed by an engineer who had no part in its plan, given the
+requirements, the plan's section on the derivative and the request for it, after its first layout had been
+built. Each finding below changed the plan
 or the specification as stated, or says why it needed no change, and no target was eased.
 
 A serious finding breaks a target or leaves the block predicting from stale or lost state. A minor one costs
@@ -610,3 +612,81 @@ the reference model by its own tests.
        while the macros stayed at 76.50 mW.
      - Sign-off ``power`` (goal of at most 82.7 mW)
      - passed: 82.44 mW
+   * - D1
+     - The spare reach in the smaller L was not shown. The slot channel and the gap between the tag column and
+       the slot pair are closed at the north edge, so their northern cells reach only spares inside them. Read
+       as spares at lattice points, with points on a macro dropped, a cell in the channel lies 45.2 um from a
+       spare, and with the lattice shifted 10 um none falls in the channel.
+     - serious
+     - No change to the rule, which the plan's section on spare cells states: a lattice point whose diamond
+       holds logic or free rows gets its island at the cell or free row nearest to the point, wherever the
+       point itself falls, and the cover rounds add an island for any cell still beyond 21 um. The lattice
+       starts at the core's south-west corner. On the derivative's placement the rule gave 85 islands and the
+       cover rounds 3 more.
+     - Own spare check on the final layout (``make m14-spare-check``)
+     - passed: largest reach 20.87 um (flop), 88 islands
+   * - D2
+     - The expected power was to be committed as a goal before the first layout, but the goal went in after
+       the first layout had been built, and this review came after that layout too.
+     - serious
+     - Recorded, since it cannot be undone. The goal of 70.0 mW rests only on figures from before the layout:
+       release 1.4's 82.49 mW less six slot macros at 2.281 mW each, plus 1.2 mW. The first layout was built
+       on the files of commit 3df6741 and the goal committed in d176079, before any power of the derivative
+       was measured. The estimate left out the configured drop-analysis power that sign-off adds to the total
+       (26.4 mW for 20 macros, 20.4 mW for 14), 6.0 mW less, so the measured power came out 6.2 mW below it.
+     - Sign-off ``power`` and ``goals``, run record *Derivative: closure and sign-off*
+     - passed: 62.55 mW against the goal of 70.0 mW; open as a process deviation
+   * - D3
+     - The macro power of the drop analysis was given as 21.6 mW for the 14 macros. Two 256x256 macros at
+       3.0 mW, eight BTB macros at 1.5 mW and four small macros at 0.6 mW make 20.4 mW.
+     - minor
+     - The plan states 20.4 mW. The sign-off configuration takes each type's figure from the limits, so the
+       analysis itself was not affected.
+     - Sign-off ``ir`` and ``power`` (configured macro power 20.40 mW)
+     - passed: 1.47% worst rail
+   * - D4
+     - The slot channel's track count compared about 900 tracks with 256 read bits, leaving out the write data,
+       the address, the enables and the clock. With both pin edges facing the channel, 525 nets run along it.
+     - minor
+     - The plan states 525 nets, about 58% of the tracks before straps and pin access, and that M5 to M7 pass
+       over the slot macros.
+     - Global and detailed routing of the first layout (run record *Derivative: first synthesis, outline and
+       first layout*)
+     - passed: 2 overflowed tracks at global route, 0 DRC violations
+   * - D5
+     - The plan gave no orientations. A macro flipped in y puts ``rd_out`` at the channel's north end and adds
+       about 47 um to the replay wire, and the wrong mirror turns a pin edge against the outline.
+     - minor
+     - The macro table names MY for the west slot macro and both tag macros and R0 for the east slot macro.
+     - The floorplan check (macro orientation and pin lanes), in CI on the placed layout
+     - passed
+   * - D6
+     - The replay and macro hold figures rest on the fakeram view, whose 218 ps clock to output and 50 ps hold
+       hold at every corner, and were not marked as estimates. Hold at the macro pins does not follow from the
+       tree's length: each of the 1,496 macro inputs needs about 32 ps at FF at equal clock arrival, about 150
+       to 220 um2 of hold cells.
+     - minor
+     - The plan marks these figures as estimates and states the hold demand. One hold cell ahead of the split
+       serves both slot macros, because one register set drives them.
+     - Sign-off ``slack`` at FF, own hold-buffer area check
+     - passed: hold +10.0 ps at FF, hold buffers 2.47% of cell area
+   * - D7
+     - The 20-macro block's farthest sink lay 351 um from the clock port, not 358 um, so the shorter tree would
+       cut insertion delay by about 15%, not a sixth. The north-east corner is covered by a slot macro, whose
+       clock pin lies 265 um away.
+     - minor
+     - The plan gives 351 um and 15% as an estimate. The measured tree did not bear it out: its depth, not its
+       wire, sets the delay, and it came out 8.2 ps longer than release 1.4's.
+     - Own clock report on the final layout
+     - passed: 292.2 ps core, 258.8 ps AXI; estimate not met
+   * - D8
+     - Left open by the review: whether the sweeps, the snoop clears and the confidence writes could touch the
+       slot macros under the new mapping, and whether a sweep's row counter still covers every row.
+     - minor
+     - No change. Both sweeps write the two tag macros at once from an 8-bit row counter, over rows 0 to 255,
+       and enable no slot macro. A snoop clear and a decrement write the tag word alone. A slot macro is enabled
+       only by a close's write or by a replay or close read, the one of index bit 8, and the read capture
+       selects the macro that was read, a cycle later.
+     - The change's bench on the derivative: ``+test=snoop``, ``+test=epoch``, ``+test=contention``, the random
+       runs and the own bench runs
+     - passed

@@ -1499,11 +1499,12 @@ the box's south-west corner.
      - Arrangement
    * - Slot macros
      - 118.76 to 199.26, 115.25 to 199.25
-     - One facing pair in the north-east corner, flush with the east and north edges. The 14 um channel holds
+     - One facing pair, MY on the west and R0 on the east in the north-east corner, flush with the east and north edges. The 14 um channel holds
        the 2:1 read multiplexer and the write-data fan-out.
    * - Tag macros
      - 78.03 to 86.96, 115.15 to 199.25
-     - A column against the notch's east edge, pins east, beside the decompressor and the corner registers.
+     - A column against the notch's east edge, both MY so that their pins face east, beside the decompressor
+       and the corner registers.
    * - BTB macros
      - 0 to 94.88, 0 to 84.10
      - Two banks of two rows of facing pairs in the south-west corner, as before.
@@ -1512,18 +1513,22 @@ the box's south-west corner.
      - One facing pair on the south edge, a channel's width east of the BTB.
 
 Between the tag column and the slot pair lie 31.8 um for the store's read-modify-write and the decompressor.
-The slot channel is 84 um long and, being 14 um wide as before, offers about 900 north-south tracks on M3, M5
-and M7 against 256 read bits.
+The slot channel is 84 um long and 14 um wide, so it offers about 900 north-south tracks on M3, M5 and M7, as
+before. Along it run 525 nets: 256 read bits, 256 write bits, 8 address bits, the enables and the clock, about
+58% of those tracks before the straps and pin access take their share. M5 to M7 also pass over the slot macros,
+whose obstructions stop at M4.
 
 Replay path
 ~~~~~~~~~~~
 
 The replay pipeline keeps its stages, so the bound of 7 cycles from the input register of the region entry is
-met by the same count as before, with 5 stages planned and the bench measuring 6 cycles to the first searchable
+met by the same count of cycles as before, with 5 stages planned and the bench measuring 6 cycles to the first searchable
 slot. Only the wires shrink. A slot macro's read data leaves its pins in the channel (x 152 to 166 um), passes
 the 2:1 multiplexer into the read capture registers beside it, and then runs to the decompressor at the inner
 corner. From the channel's middle to the inner corner is about 80 um west and 36 um south, about 115 um against
-190 um in the 20-macro block, so the corner is still turned within one cycle of that register stage.
+190 um in the 20-macro block, so the corner is still turned within one cycle of that register stage. The macro
+read cycle takes about 320 ps of the 1,250 ps at SS, because the fakeram view gives 218 ps clock to output at
+every corner, and so does every figure through a macro, an estimate.
 
 Pins
 ~~~~
@@ -1565,19 +1570,24 @@ before, and the slot grid's M5 straps now join the 256x256 macros' M4 pins. The 
 bump grid over the smaller L, one on each M9 strap under a pad of its net (``scripts/bump_sources.py``).
 
 The drop analysis assumes 3.0 mW for each 256x256 macro, twice the 64x256 figure, since it has four times the
-rows, and keeps 1.5 mW and 0.6 mW for the others (21.6 mW for the 14 macros, an estimate). A slot macro then
+rows, and keeps 1.5 mW and 0.6 mW for the others (20.4 mW for the 14 macros, an estimate). A slot macro then
 draws 1.07 W/mm2 against 0.96 W/mm2 for a 64x256 macro, spread over 84 um of height. The densest region is still
 the BTB block, whose grid and bumps are unchanged relative to the south-west corner.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock port stays at half the box height on the west edge, 99.63 um. The farthest sinks, at the north-east
-and south-east corners, are 299 um away by Manhattan distance against 358 um before, so the insertion delay
-drops by about a sixth from release 1.4's 284 ps (an estimate). The tree rules are unchanged. A shorter tree
-brings the macro clock pins and their input registers closer in arrival, and each macro input still has its
-register set ahead of the fan-out, so hold at the macro pins at FF is repaired as before. There are 16 macro
-clock pins.
+The clock port stays at half the box height on the west edge, 99.63 um. The farthest sink lies in the south-east
+corner, 299 um away by Manhattan distance against 351 um in the 20-macro block, and the north-east corner is
+covered by a slot macro whose clock pin lies 265 um away. The insertion delay should drop by about 15% from
+release 1.4's 284 ps (an estimate). The tree rules are unchanged, and there are 16 macro clock pins.
+
+Hold at the macro pins does not depend on the tree's length. The fakeram view asks 50 ps of hold at every
+corner, and an LVT flop gives 26 to 29 ps from clock to output at FF, so each of the 1,496 macro data and
+control inputs needs about 32 ps more delay at equal clock arrival, about 150 to 220 um2 of hold cells or 3 to
+4% of the cell area. A macro clock that lags its input registers adds to that. Each macro group is still driven
+from one register set ahead of its fan-out, so one hold cell ahead of the split serves both slot macros. These
+figures rest on the typical-only view and are estimates.
 
 Expected power
 ~~~~~~~~~~~~~~
