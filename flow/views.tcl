@@ -21,7 +21,12 @@ close $source
 close $copy
 set ::clock_tree_built 1
 read_sdc $::env(REPORTS)/model_$::env(CORNER).sdc
-read_spef [file rootname $::env(FLOW_IN)].spef
+# A level that hands off one SPEF a corner writes its model from that corner's file.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef [file rootname $::env(FLOW_IN)].spef
+}
 
 # timing model
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(FLOW_OUT)

@@ -24,6 +24,30 @@ MACRO_MODELS       = $(filter-out %/fakeram7_64x256.sv,$(wildcard tb/macros/*.sv
 MACRO_CLOCK_PINS   = 16
 endif
 
+# hand-off parasitics
+# The derivative hands off one SPEF a corner, extracted as sign-off extracts the layout, and writes its timing
+# models and macro clock arrivals from them.
+ifneq ($(M14_NAME),)
+M14_VIEWS      = $(B)/views
+M14_VIEW_SPEFS = $(M14_VIEWS)/$(DESIGN)_slow.spef $(M14_VIEWS)/$(DESIGN)_fast.spef
+
+$(M14_VIEWS)/$(DESIGN)_%.spef: $(FINAL).odb $(call stamp,flow/views_spef.tcl)
+	mkdir -p $(@D) $(LOGS)
+	export FLOW_IN=$(FINAL).odb FLOW_OUT=$@ CORNER=$* CORNER_LIBS="$(LIBS_$*)"; \
+	  $(PNR_RUN) flow/views_spef.tcl > $(LOGS)/views_$*_spef.log 2>&1 || (tail -20 $(LOGS)/views_$*_spef.log; exit 1)
+
+views: $(M14_VIEW_SPEFS)
+
+$(M14_VIEWS)/$(DESIGN)_slow.lib: $(M14_VIEWS)/$(DESIGN)_slow.spef
+$(M14_VIEWS)/$(DESIGN)_slow.lib: export VIEW_SPEF = $(M14_VIEWS)/$(DESIGN)_slow.spef
+$(M14_VIEWS)/$(DESIGN)_fast.lib: $(M14_VIEWS)/$(DESIGN)_fast.spef
+$(M14_VIEWS)/$(DESIGN)_fast.lib: export VIEW_SPEF = $(M14_VIEWS)/$(DESIGN)_fast.spef
+
+$(M14_VIEWS)/macro_clock_arrivals.tsv: $(M14_VIEW_SPEFS)
+$(M14_VIEWS)/macro_clock_arrivals.tsv: export CLOCK_SPEF_slow = $(M14_VIEWS)/$(DESIGN)_slow.spef
+$(M14_VIEWS)/macro_clock_arrivals.tsv: export CLOCK_SPEF_fast = $(M14_VIEWS)/$(DESIGN)_fast.spef
+endif
+
 m14-src: $(M14_SRC)/applied
 
 $(M14_SRC)/applied: $(call stamp,$(M14_PATCHES) $(ECO_SOURCES))
@@ -56,3 +80,27 @@ m14-bank-table:
 	  --macro-table $(M14_DUTY)/macros.tsv --change-table $(M14_DUTY)/changes.tsv
 
 .PHONY: m14-bank-table
+
+# picture beside release 1.4
+# The routed layouts of the block with spare cells and of the derivative, each drawn as the README's picture
+# is, then scaled by its box width read from its DEF, so that both share one scale on one image.
+M14_PICTURE = runs/images/m14_beside_sp.png
+DIE_WIDTH   = python3 -c 'import re, sys; print(max(int(n) for n in re.findall(r"\d+", next(line for line in open(sys.argv[1]) if line.startswith("DIEAREA")))))'
+
+$(M14)-beside-picture:
+	mkdir -p build/$(M14)/picture $(dir $(M14_PICTURE))
+	for level in $(SP) $(M14); do \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(sort $(MACROS) fakeram7_64x256 fakeram7_256x256),$(LEF_DIR)/$(m).lef)" \
+	    DEF=build/$$level/flow/11_final.def CELLS_IMAGE=build/$(M14)/picture/$${level}_cells.png \
+	    GRID_IMAGE=build/$(M14)/picture/$${level}_grid.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > build/$(M14)/picture/$$level.log 2>&1; \
+	  convert build/$(M14)/picture/$${level}_cells.png build/$(M14)/picture/$${level}_grid.png -compose blend \
+	    -define compose:args=45,100 -composite build/$(M14)/picture/$$level.png; \
+	done
+	small=$$($(DIE_WIDTH) build/$(M14)/flow/11_final.def); large=$$($(DIE_WIDTH) build/$(SP)/flow/11_final.def); \
+	  convert build/$(M14)/picture/$(M14).png -resize $$(( 1000 * small / large ))x build/$(M14)/picture/$(M14)_scaled.png
+	convert \( build/$(M14)/picture/$(SP).png -background white -gravity east -splice 30x0 \) \
+	  build/$(M14)/picture/$(M14)_scaled.png -background white -gravity south +append +repage -resize 1000x \
+	  -colors 32 PNG8:$(M14_PICTURE)
+
+.PHONY: $(M14)-beside-picture

@@ -402,6 +402,13 @@ def signoff_run(args, faults):
     return folder
 
 
+def corner_parasitics(views, design, corners):
+    """The SPEF of each corner: its own once the views hold any SPEF by corner, else the one for all corners."""
+    if any(views.glob(f"{design}_*.spef")):
+        return {corner: views / f"{design}_{corner}.spef" for corner in corners}
+    return {corner: views / f"{design}.spef" for corner in corners}
+
+
 def worst_path(report, scale=1.0):
     """Slack and endpoint of the path with the least slack in a report of paths, or None."""
     if not Path(report).exists():
@@ -763,15 +770,18 @@ def main():
         jobs = []
         timing_wanted = only & {"sdc", "liberty", "clock"}
         if timing_wanted:
-            missing = [str(views / name) for name in (f"{args.design}.v", f"{args.design}.spef")
-                       if not (views / name).exists()]
+            spefs = corner_parasitics(views, args.design, args.corners)
+            missing = [str(path) for path in [views / f"{args.design}.v", *dict.fromkeys(spefs.values())]
+                       if not path.exists()]
             if missing:
                 for check in sorted(timing_wanted):
                     results[check] = [f"{path} is missing" for path in missing]
                 timing_wanted = set()
         if timing_wanted:
             netlist = stage(views / f"{args.design}.v", inputs)
-            spef = stage(views / f"{args.design}.spef", inputs)
+            spefs = {corner: stage(path, inputs) for corner, path in spefs.items()}
+            if any(path.name != f"{args.design}.spef" for path in spefs.values()):
+                lines += [f"parasitics at {corner}: {path.name}" for corner, path in spefs.items()]
             modes = args.modes if "sdc" in only else [args.model_mode]
             for mode in modes:
                 sdc_path = views / f"{mode}.sdc"
@@ -780,8 +790,8 @@ def main():
                     continue
                 sdc = stage(sdc_path, inputs)
                 for corner in args.corners:
-                    settings = {"libs": libs.get(corner, []), "netlist": netlist, "top": args.design, "spef": spef,
-                                "sdc": sdc, "macros": args.macros}
+                    settings = {"libs": libs.get(corner, []), "netlist": netlist, "top": args.design,
+                                "spef": spefs[corner], "sdc": sdc, "macros": args.macros}
                     model = views / f"{args.design}_{corner}.lib"
                     if mode == args.model_mode and model.exists():
                         settings["model"] = stage(model, inputs)

@@ -24,17 +24,20 @@ $(CHECKS)/layout.v: $(CHECK_DEF) $(CHECKS)/layout.source
 # One timer session for each corner, then the judgement over both. A routed layout is timed with the
 # parasitics that the router wrote beside it, else with its wires extracted afresh.
 CLOCK_OUT     = $(CHECKS)/clock
-CLOCK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
-CLOCK_SESSION = LAYOUT=$(CHECK_DEF) SPEF=$(CLOCK_SPEF) SDC=$(FUNC_SDC) \
+# A level that hands off one SPEF a corner writes its clock arrivals from those.
+CLOCK_SPEF      ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
+CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
+CLOCK_SESSION    = LAYOUT=$(CHECK_DEF) SDC=$(FUNC_SDC) \
   openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
 
 clock-report:
 	@mkdir -p $(CLOCK_OUT)
 	@rm -f $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/fast.txt
 	@echo "clock report on $(CHECK_DEF)"
-	@CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/slow.txt \
+	@CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/slow.txt SPEF=$(CLOCK_SPEF_slow) \
 	  $(CLOCK_SESSION) > $(CLOCK_OUT)/slow.log 2>&1 || tail -5 $(CLOCK_OUT)/slow.log
-	@CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/fast.txt \
+	@CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" ARRIVALS=$(CLOCK_OUT)/fast.txt SPEF=$(CLOCK_SPEF_fast) \
 	  $(CLOCK_SESSION) > $(CLOCK_OUT)/fast.log 2>&1 || tail -5 $(CLOCK_OUT)/fast.log
 	@python3 scripts/clock_report.py --arrivals $(CLOCK_OUT)/slow.txt $(CLOCK_OUT)/fast.txt \
 	  --liberty $(MACRO_LIBS) --handoff $(CLOCK_OUT)/macro_clock_arrivals.tsv --report $(CLOCK_OUT)/clock_report.rpt

@@ -12,24 +12,30 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 LIBS = [PLATFORM / "lib" / "NLDM" / name for name in ("asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
                                                       "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
                                                       "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz")]
+FAST_LIBS = [PLATFORM / "lib" / "NLDM" / name for name in ("asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+                                                           "asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+                                                           "asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz")]
 TECH_LEF = PLATFORM / "lef" / "asap7_tech_1x_201209.lef"
 GOOD = {"sdc": "views_tile_func.sdc", "lib": "views_tile_slow.lib", "lef": "views_tile.lef",
         "arrivals": "views_tile_arrivals.tsv"}
 
 
-def check_views(tmp_path, only, **cases):
-    """Runs the check on views of the tile case, each file taken from the good set unless named."""
+def check_views(tmp_path, only, corners=("slow",), corner_spefs=None, **cases):
+    """Runs the check on views of the tile case, each file taken from the good set unless named. Corner SPEFs,
+    by corner, are added beside the SPEF for all corners."""
     files = dict(GOOD, **cases)
     views = tmp_path / "views"
     views.mkdir()
     shutil.copyfile(CASES / "views_tile.v", views / "tile.v")
     shutil.copyfile(CASES / "views_tile.spef", views / "tile.spef")
+    for corner, case in (corner_spefs or {}).items():
+        shutil.copyfile(CASES / case, views / f"tile_{corner}.spef")
     shutil.copyfile(CASES / files["sdc"], views / "func.sdc")
     shutil.copyfile(CASES / files["lib"], views / "tile_slow.lib")
     shutil.copyfile(CASES / files["lef"], views / "tile.lef")
     shutil.copyfile(CASES / files["arrivals"], views / "macro_clock_arrivals.tsv")
     command = [sys.executable, ROOT / "scripts" / "check_views.py", "--views", views, "--design", "tile",
-               "--modes", "func", "--corners", "slow", "--libs", "slow", *LIBS,
+               "--modes", "func", "--corners", *corners, "--libs", "slow", *LIBS, "--libs", "fast", *FAST_LIBS,
                "--macros", "DFFHQNx1_ASAP7_75t_L", "--macro-clock-pins", "2", "--tech-lef", TECH_LEF,
                "--settings", CASES / "views_tile_pins.env", "--only", only, "--out", tmp_path / "out"]
     return subprocess.run([str(part) for part in command], capture_output=True, text=True, cwd=ROOT)
@@ -62,6 +68,33 @@ def test_sourced_sdc_cannot_reach_the_procedures(tmp_path):
     result = check_views(tmp_path, "sdc", sdc="views_tile_sourced.sdc")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "func slow: " in result.stdout and "sdc.tcl" in result.stdout
+
+
+# parasitics by corner
+def test_corner_parasitics_pass(tmp_path):
+    spefs = {"slow": "views_tile.spef", "fast": "views_tile.spef"}
+    result = check_views(tmp_path, "sdc", corners=("slow", "fast"), corner_spefs=spefs)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "parasitics at fast: tile_fast.spef" in result.stdout
+    assert result.stdout.endswith("hand-off views: PASS\n")
+
+
+def test_each_corner_reads_its_own_parasitics(tmp_path):
+    spefs = {"slow": "views_tile.spef", "fast": "views_tile_unknown_net.spef"}
+    result = check_views(tmp_path, "sdc", corners=("slow", "fast"), corner_spefs=spefs)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "parasitics at slow: tile_slow.spef" in result.stdout
+    assert "parasitics at fast: tile_fast.spef" in result.stdout
+    assert "func fast: reading the parasitics: Warning" in result.stdout
+    assert "func slow: reading the parasitics" not in result.stdout
+    assert "hand-off SDC: FAIL" in result.stdout
+
+
+def test_one_corner_parasitics_alone_fails(tmp_path):
+    result = check_views(tmp_path, "sdc", corners=("slow", "fast"), corner_spefs={"slow": "views_tile.spef"})
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "tile_fast.spef is missing" in result.stdout
+    assert "hand-off SDC: FAIL" in result.stdout
 
 
 # timing model
