@@ -84,6 +84,23 @@ frp_eco2,setup_slack_ns,0.058647
 frp_eco2,synth_cells,38817
 frp_eco2,timed_endpoints,42700
 frp_eco2,wire_length_um,694545
+frp_m14,bench_lookup_latency_cycles,4
+frp_m14,bench_lookup_rate_pct,100
+frp_m14,bench_replay_latency_cycles,6
+frp_m14,bench_retire_rate_pct,100
+frp_m14,cell_area_um2,6646.26
+frp_m14,core_area_um2,39704.5
+frp_m14,die_area_um2,39704.5
+frp_m14,excepted_endpoints,174
+frp_m14,exceptions,4
+frp_m14,hold_slack_ns,0.01
+frp_m14,multicycles,3
+frp_m14,period_ns,1.25
+frp_m14,power_mw,62.5518
+frp_m14,setup_slack_ns,0.123489
+frp_m14,synth_cells,37815
+frp_m14,timed_endpoints,39440
+frp_m14,wire_length_um,531851
 frp_sp,bench_lookup_latency_cycles,4
 frp_sp,bench_lookup_rate_pct,100
 frp_sp,bench_replay_latency_cycles,6
