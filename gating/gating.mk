@@ -50,9 +50,11 @@ gate-rule:
 	  --netlist build/$(ECO)/flow/11_final.v --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
 	  --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
+POWER_LIMITS ?= signoff/frp.limits.toml
+
 power-breakdown:
 	python3 scripts/power_breakdown.py --report $(SIGNOFF_OUT)/report.json \
-	  --instances $(SIGNOFF_OUT)/power/instances.tsv --limits signoff/frp.limits.toml
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --limits $(POWER_LIMITS)
 
 .PHONY: bank-table gate-rule power-breakdown
 

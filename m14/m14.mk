@@ -22,6 +22,7 @@ GATING_SPARES      = $(SPARE_GATING)
 BENCH_RUNS         = "+test=random +seed=1" "+test=random +seed=2" "+test=reset_axi" "+test=random_rebuild +seed=2"
 MACRO_MODELS       = $(filter-out %/fakeram7_64x256.sv,$(wildcard tb/macros/*.sv)) m14/macros/fakeram7_256x256.sv
 MACRO_CLOCK_PINS   = 16
+POWER_LIMITS       = signoff/frp_m14.limits.toml
 endif
 
 # hand-off parasitics
