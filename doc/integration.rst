@@ -585,3 +585,106 @@ differences below are all that an integrator of release 1.4 has to take into acc
   sign-off's parasitics sees sign-off's figures.
 - A later metal-only change rewires spares on M1 to M5 and V1 to V4 and leaves V5 to M9, the clock trunks and the
   power grid as they are; the block's pins, outline and abstract stay the same.
+
+Derivative with two slot macros (release 1.5)
+---------------------------------------------
+
+Release 1.5 is a derivative for a later chip, level ``frp_m14``. It is release 1.4's changed block built anew
+with its footprint slots in two ``fakeram7_256x256`` macros, 14 macros in all, in a smaller L (run records
+*Derivative: first synthesis, outline and first layout* and *Derivative: closure and sign-off*). Its function,
+ports, constraints, pin edges and grid rules are release 1.4's, and every port behaves cycle by cycle as in
+release 1.4's change. ``make m14-views`` writes its views into ``build/m14/flow/views/``. The differences below
+are all that an integrator of the derivative has to take into account.
+
+Outline, notch and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 0 to 199.26 in x and y (39,705 um2)
+   * - Notch
+     - x 0 to 78.03, y 121.23 to 199.26, the same 78.03 um square as in releases 1.0 to 1.4
+   * - Area of the L
+     - 33,616 um2
+   * - Legs
+     - south leg 121.23 um high at full width, east leg 121.23 um wide at full height
+
+The notch keeps its side, so it is no longer a third of the box. A core floorplan that placed the 20-macro block
+with the notch's corner at a given point places the derivative with the notch in the same place. The box then
+shrinks by 34.83 um on its east and south sides. The LEF abstract is the bounding box with its obstructions cut
+to the L, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - ``clk``
+     - West
+     - M4
+     - 1
+     - y = 99.61
+   * - ``fetch_*``
+     - West
+     - M4
+     - 109
+     - y 86.22 to 119.10, around ``clk``
+   * - ``retire_*``
+     - South
+     - M5
+     - 103
+     - x 141.80 to 182.94
+   * - ``rst_axi_n``, ``rst_core_n``
+     - South
+     - M5
+     - 2
+     - x 183.32, 183.76
+   * - ``scan_*``
+     - South
+     - M5
+     - 33
+     - x 184.14 to 197.05
+   * - ``s_axi_*``, ``axi_phase``
+     - East
+     - M4
+     - 113
+     - y 2.36 to 84.88
+   * - ``snoop_*``
+     - East
+     - M4
+     - 38
+     - y 85.64 to 112.86
+
+The west pins fit between the BTB macros and the notch, 33 um, so the fetch pins stand 0.30 um apart on
+average. The block's supply pins are on M7 at the south edge, as before.
+
+Clocks, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clocks: 16 macro clock pins, reached between 256.4 and 288.6 ps at SS and between 153.9 and 175.3 ps at FF
+  (``macro_clock_arrivals.tsv``). ``core_clk`` reaches its flops and macro pins between 244.3 and 292.2 ps at
+  SS on the router's parasitics, and ``axi_clk`` between 250.4 and 258.8 ps. The block holds 125 clock gates,
+  with 88 spare islands and 15 spare clock gates.
+- Timing: setup at SS is +123.5 ps and hold at FF +10.0 ps in both modes.
+- Power: 62.55 mW over the workload, of which 56.80 mW are the macros. The fakeram views give a 64x256 and a
+  256x256 macro the same energy per clock edge and the same access time, so most of the saving against release
+  1.4 comes from having six fewer macros in the views, not from a measured property of the larger SRAMs. A real
+  256x256 SRAM costs more per access, and the macro power is an estimate.
+- Drop: 1.11% on VDD and 1.47% on VSS with 3.0 mW for each 256x256 macro, which leaves the levels above 0.89
+  and 0.53 points of the 2% per rail.
+
+Views
+~~~~~
+
+The derivative hands off one SPEF a corner, ``frp_slow.spef`` and ``frp_fast.spef``, in place of ``frp.spef``.
+They are extracted from the kit's rules with one layer of surroundings each way, which reads within 0.8 ps of
+sign-off's setup and 0.4 ps of its hold at both corners, and the Liberty timing models and the macro clock
+arrivals are written from them. The slow model goes with ``frp_slow.spef`` and the fast model with
+``frp_fast.spef``. The other files keep release 1.0's names.

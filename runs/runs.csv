@@ -49,3 +49,6 @@ cg_layout_3_rule_applied,final stage and first whole sign-off (own checks could 
 cg_signoff_record,sign-off of the gated block with --record (pass),59.7,,6.8,7,0,6712,50166,cg_closure.rst
 cg_signoff_release,sign-off of the gated block with --release (pass),59.7,,6.8,7,0,6712,50166,cg_closure.rst
 signoff_release_1_3_clean_checkout,sign-off of releases 1.0 to 1.3 from a clean checkout (pass; figures of the gated block),59.7,,6.8,7,0,6712,50166,release_1_3.rst
+m14_first_layout,final stage of the derivative's first layout,121.0,0.0,10.3,2,0,6646,48787,m14_first_layout.rst
+m14_signoff_first,sign-off of the derivative with --release (failed: no record rows yet),123.5,,10.0,2,0,6646,48787,m14_closure.rst
+m14_signoff_record,sign-off of the derivative with --record (pass),123.5,,10.0,2,0,6646,48787,m14_closure.rst

@@ -38,30 +38,30 @@ Each column comes from its release's recorded sign-off and own checks, which its
 `runs/eco2_metal_change.rst` (block with spares e602907, change 307adcc; rows `frp_sp`, `frp_eco2`). Timing and
 power figures through the macros rest on their typical-only views and are estimates.
 
-| Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | 1.4 (spares; change) | Check |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | 800 MHz | 800 MHz | sign-off `sdc`, `clocks` |
-| Port budgets | as specified; grade 0.8 times | met | met | met | met | met | sign-off `slack`, `constrained` |
-| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps, +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | +59.7 ps, +5.3 ns | +96.5 ps; +58.6 ps | sign-off `slack` |
-| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +8.6, +8.6, +28.0 ps | +8.8, +9.0, +28.2 ps | +9.4, +8.6, +27.4 ps | +8.2, +6.8, +25.6 ps | +9.4, +9.1, +29.1 ps; +9.4, +8.8, +29.1 ps | sign-off `slack` |
-| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 36.2, 6.8 ps | same | 41.1, 10.6 ps | 57.0, 9.6 ps (gated sinks counted) | 45.6, 13.2 ps | `make clock-report` |
-| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 250.1, 222.1 ps | same | 262.2, 236.5 ps | 319.5, 283.5 ps | 284.0, 257.0 ps | `make clock-report` |
-| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | 2.2% | 4.3% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | 2.88% | 3.12% | `make hold-area` |
-| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 1.16%, 1.59% | same | 1.17%, 1.90% | 0.92%, 1.49% | 0.91%, 1.48% | sign-off `ir` |
-| Power over the workload (macros estimated) | 1.3: under 91.0 mW, 1.4: 83.5 mW; goal 82.7 mW | 91.2 mW | 91.15 mW | 113.5 mW | 82.44 mW | 82.49 mW; 82.49 mW | sign-off `power`, `goals` |
-| Register and clock-tree power | | | 9.26, 4.22 mW | | 2.50, 2.50 mW | 2.51, 2.52 mW | sign-off `power` |
-| Flops behind bank clock gates | the plan's gate rule | none | none | none | 8,051 of 9,035 (109 gates) | as 1.3; 118 spare flops on 15 spare gates | `make cg-gating-check` |
-| Outline | 54,800 um2 | 54,798 um2 | same | same | same | same | sign-off `goals` |
-| Utilization, floorplan and final | 52% | 51.8%, 54.9% | 55.0% final | 51.9%, 55.2% | 50.1%, 53.4% | 50.1%, 53.8% | `make check-floorplan`, `make utilization` |
-| Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | same | same | same | same | bench `+test=workload` |
-| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench `+test=workload` |
-| Cells after synthesis, placed | about 50,000 | 49,589, 60,078 | 49,059, 60,097 | 50,063, 61,244 | 38,947, 50,166 | 38,947, 51,401 (1,416 spares) | sign-off `size`, `placement` |
-| Change to the frozen layout (moved, added, resized, nets) | 1.1: 0 moved, at most 28, 9, 60; 1.4: 0, 0, 0, 11 | | 0, 19, 0, 42 | | | 0, 0, 0, 10 (M1 to M5 only) | sign-off `frozen`, `goals` |
-| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | same | same | same | same | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | same | same (RTL of 1.1) | 100%; all drawn caught | 100%; all drawn caught | sign-off `coverage`, `mutants` |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | same | same | same, with every functional gate enable low; no gate unknown | 16 chains of 572 to 573 flops; none of 125 gates unknown | `make scan-shift`, `make four-state` |
-| Hand-off views | read standalone by an integrator's timer | within 0.9 ps of sign-off | every port constrained | within 0.5 ps (func) | within 2.6 ps setup, 1.1 ps hold | within 10.5 and 28.0 ps setup, 0.4 and 0.7 ps hold | `make check-views` |
+| Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | 1.4 (spares; change) | 1.5 (derivative) | Check |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 800 MHz | 1 GHz | 800 MHz | 800 MHz | 800 MHz | sign-off `sdc`, `clocks` |
+| Port budgets | as specified; grade 0.8 times | met | met | met | met | met | met | sign-off `slack`, `constrained` |
+| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +149.4 ps, +5.3 ns (shift) | +149.6 ps, +5.3 ns | +40.1 ps, +5.4 ns | +59.7 ps, +5.3 ns | +96.5 ps; +58.6 ps | +123.5 ps, +5.36 ns | sign-off `slack` |
+| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +8.6, +8.6, +28.0 ps | +8.8, +9.0, +28.2 ps | +9.4, +8.6, +27.4 ps | +8.2, +6.8, +25.6 ps | +9.4, +9.1, +29.1 ps; +9.4, +8.8, +29.1 ps | +10.0, +10.0, +29.0 ps | sign-off `slack` |
+| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 36.2, 6.8 ps | same | 41.1, 10.6 ps | 57.0, 9.6 ps (gated sinks counted) | 45.6, 13.2 ps | 47.9, 8.4 ps | `make clock-report` |
+| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 250.1, 222.1 ps | same | 262.2, 236.5 ps | 319.5, 283.5 ps | 284.0, 257.0 ps | 292.2, 258.8 ps | `make clock-report` |
+| SLVT share of cells | 35% | 7.8% | 7.8% | 10.4% | 2.2% | 4.3% | 3.2% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 1.87% | 1.87% | 2.24% | 2.88% | 3.12% | 2.47% | `make hold-area` |
+| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 1.16%, 1.59% | same | 1.17%, 1.90% | 0.92%, 1.49% | 0.91%, 1.48% | 1.11%, 1.47% (256x256 macro at 3.0 mW) | sign-off `ir` |
+| Power over the workload (macros estimated) | 1.3: under 91.0 mW, 1.4: 83.5 mW; goal 82.7 mW; 1.5: 83.5 mW, goal 70.0 mW | 91.2 mW | 91.15 mW | 113.5 mW | 82.44 mW | 82.49 mW; 82.49 mW | 62.55 mW | sign-off `power`, `goals` |
+| Register and clock-tree power |  |  | 9.26, 4.22 mW |  | 2.50, 2.50 mW | 2.51, 2.52 mW | 2.48, 2.42 mW | sign-off `power` |
+| Flops behind bank clock gates | the plan's gate rule | none | none | none | 8,051 of 9,035 (109 gates) | as 1.3; 118 spare flops on 15 spare gates | as 1.4, by its own bank table | `make cg-gating-check` |
+| Outline | 54,800 um2; 1.5: 41,000 um2 | 54,798 um2 | same | same | same | same | 39,705 um2 | sign-off `goals` |
+| Utilization, floorplan and final | 52% | 51.8%, 54.9% | 55.0% final | 51.9%, 55.2% | 50.1%, 53.4% | 50.1%, 53.8% | 51.9%, 56.7% | `make check-floorplan`, `make utilization` |
+| Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | same | same | same | same | same | bench `+test=workload` |
+| Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | bench `+test=workload` |
+| Cells after synthesis, placed | about 50,000 | 49,589, 60,078 | 49,059, 60,097 | 50,063, 61,244 | 38,947, 50,166 | 38,947, 51,401 (1,416 spares) | 37,815, 48,787 (1,056 spares) | sign-off `size`, `placement` |
+| Change to the frozen layout (moved, added, resized, nets) | 1.1: 0 moved, at most 28, 9, 60; 1.4: 0, 0, 0, 11 |  | 0, 19, 0, 42 |  |  | 0, 0, 0, 10 (M1 to M5 only) | new layout | sign-off `frozen`, `goals` |
+| DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | same | same | same | same | same | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | same | same (RTL of 1.1) | 100%; all drawn caught | 100%; all drawn caught | 100%; all drawn caught | sign-off `coverage`, `mutants` |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains of 564 to 565 flops; none unknown | same | same | same, with every functional gate enable low; no gate unknown | 16 chains of 572 to 573 flops; none of 125 gates unknown | 16 chains of 569 to 570 flops; none of 125 gates unknown | `make scan-shift`, `make four-state` |
+| Hand-off views | read standalone by an integrator's timer | within 0.9 ps of sign-off | every port constrained | within 0.5 ps (func) | within 2.6 ps setup, 1.1 ps hold | within 10.5 and 28.0 ps setup, 0.4 and 0.7 ps hold | within 0.8 ps setup, 0.4 ps hold (one SPEF a corner) | `make check-views` |
 
 The gated block has fewer cells than release 1.1 because its gates replace about 7,300 hold multiplexers. The
 multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by the
@@ -144,7 +144,7 @@ committed.
 ## Layout of the repository
 
 | Folder | Contents |
-| --- | --- |
+| --- | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top module `frp` |
 | `tb/` | Top-level testbench, SRAM models (`tb/macros`), scan and four-state benches |
 | `formal/` | Proof of the clocking unit's rules |
