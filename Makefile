@@ -169,13 +169,16 @@ check-views: views
 
 # sign-off
 # The whole run, every mode and corner, and the project's own checks, which run even when sign-off fails.
-# make signoff signs off every level in five sequences, three at a time: release 1.0 and its engineering
-# change, the block with spare cells and its metal-only change, the derivative, the gated block, and the speed
-# grade. Every layout keeps its pinned thread count, so a level's result does not depend on what runs beside
-# it. The sources of all levels are brought up to date first, and each sequence writes its own log.
+# make signoff signs off every level in five sequences, two at a time: release 1.0 and its engineering change,
+# the block with spare cells and its metal-only change, the derivative, the gated block, and the speed grade.
+# Every layout keeps its pinned thread count, so a level's result does not depend on what runs beside it. The
+# sources of all levels are brought up to date first, and each sequence writes its own log. The sign-off
+# command itself runs for one level at a time, because a run takes up to about 25 GB and three side by side
+# ran out of memory.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/full
-SIGNOFF_JOBS   ?= 3
+SIGNOFF_JOBS   ?= 2
+SIGNOFF_LOCK    = flock build/signoff/run.lock
 SIGNOFF_LOGS    = build/signoff/logs
 
 signoff:
@@ -217,7 +220,7 @@ signoff-$(GRADE):
 signoff-level: views
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	rm -f $(SIGNOFF_OUT).failed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_OUT).failed
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL).def \
 	  CHECK_NETLIST=$(FINAL).v || (mkdir -p $(dir $(SIGNOFF_OUT)); echo own-checks >> $(SIGNOFF_OUT).failed))
 	$(MAKE) --no-print-directory check-views || echo check-views >> $(SIGNOFF_OUT).failed
