@@ -581,8 +581,10 @@ differences below are all that an integrator of release 1.4 has to take into acc
   an estimate. The drop is 0.91% on VDD and 1.48% on VSS.
 - Views: their SPEF is the router's extraction. On the changed block the views read +30.6 ps of setup at SS
   against sign-off's +58.6 ps, on the change's path across the block, and hold within 0.7 ps; on the block
-  before the change, 10.5 ps less setup and within 0.4 ps in hold. An integrator who times the block flat with
-  sign-off's parasitics sees sign-off's figures.
+  before the change, 10.5 ps less setup and within 0.4 ps in hold. The router's extractor reads 7.4% more wire
+  capacitance than sign-off's from the same rules, because it models a wider surrounding of each wire (run
+  record *Derivative: closure and sign-off*). An integrator who times the block flat with sign-off's parasitics
+  sees sign-off's figures.
 - A later metal-only change rewires spares on M1 to M5 and V1 to V4 and leaves V5 to M9, the clock trunks and the
   power grid as they are; the block's pins, outline and abstract stay the same.
 

@@ -6,9 +6,96 @@ Each release is a signed-off layout of Lenticular-FRP with its views, constraint
 release 1.0, which stays frozen. Release 1.2 adds the 1 GHz grade, a second layout of the function of release
 1.1 at a 1.0 ns core clock. Release 1.3 is a new layout of the 800 MHz block of release 1.1 with clock gates on
 its register banks. Release 1.4 builds the gated block anew with spare cells in its base layers, and makes a
-functional change on them by metal alone. ``make signoff`` in one checkout rebuilds release 1.0, signs it off,
-applies the change and signs off release 1.1, then builds and signs off the grade, the gated block, the block
-with spares and its metal-only change.
+functional change on them by metal alone. Release 1.5 adds a derivative with the footprint slots in two larger
+macros, in a smaller L. ``make signoff`` in one checkout rebuilds and signs off every level, in five sequences
+that run two at a time, with the sign-off command itself running for one level at a time: release 1.0 and its
+change, the block with spares and its metal-only change, the derivative, the gated block and the grade.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a derivative for a later chip, level ``frp_m14`` (plan, *Derivative with two slot macros*). Its
+function is that of release 1.4's change, and its footprint slots sit in two ``fakeram7_256x256`` macros instead
+of eight ``fakeram7_64x256``, 14 macros in all. The slot word of index i is row i[7:0] of slot macro i[8]
+(*Interface and behaviour*). The L keeps its 78.03 um notch and shrinks to a 199.26 um box, 39,705 um2 against
+54,798 um2. The derivative runs release 1.4's change bench unchanged with a 256x256 macro model of its own, its
+bank table was measured again with the same gate choices, and its spare islands were derived again for the new
+outline. Releases 1.0 to 1.4 are unchanged.
+
+The release commit is 1e698f1, which carries the annotated tag ``v1.5``. ``make signoff`` in a clean checkout
+of that commit signed off all seven levels, every level after release 1.0 with ``--release``, and passed the own
+checks and the views check of each, in 3 h 1 min 56 s with two sequences of levels side by side (run record
+*Release 1.5 from a clean checkout*). Every final DEF came out byte-identical to the one signed off before,
+releases 1.0 to 1.4 as released.
+
+Sign-off
+~~~~~~~~
+
+The derivative gave **SIGNOFF PASS**, with every own check and the views check passing on its layout (run
+record *Derivative: closure and sign-off*). Its limits are release 1.4's at 800 MHz, with an outline of at most
+41,000 um2, a power bound of 83.5 mW and 3.0 mW for each 256x256 macro in the drop analysis. Its configuration
+holds the plan's expected power, at most 70.0 mW, as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``frp_m14``
+   * - Power over the workload
+     - under 83.5 mW, goal 70.0 mW
+     - 62.55 mW, of which 56.80 mW macros (estimate), leakage 1.86 mW
+   * - Setup at SS, hold (worst of modes and corners)
+     - slack >= 0
+     - +123.5 ps, +10.0 ps
+   * - Skew and insertion delay, core_clk at SS
+     - 80 ps, 350 ps
+     - 47.9 ps, 292.2 ps
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 1.11%, 1.47%
+   * - Outline, utilization of the L at the floorplan and final
+     - 41,000 um2; 52%
+     - 39,705 um2; 51.9%, 56.7%
+   * - Cells placed, cell area
+     - about 50,000
+     - 48,787; 6,646 um2
+   * - Spare reach
+     - 28 um from every logic cell to each kind
+     - 20.87 um at most, 88 islands
+   * - Gating, scan shift, four-state, proof, bench runs
+     - as release 1.4
+     - 16 chains of 569 to 570 flops; none of 125 gates unknown; proved; the four runs pass
+
+Coverage and mutants reach 100% with the change's bench, and no mutant survived. The design review of the
+derivative (rows D1 to D8) came after its first layout had been built, and so did the commit of its power goal.
+Both are recorded in *Design review*.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make m14-views`` writes release 1.0's list of files with one SPEF a corner (``frp_slow.spef``,
+``frp_fast.spef``) in place of ``frp.spef``, extracted with one layer of surroundings each way, and writes the
+timing models and the macro clock arrivals from them. ``make m14-check-views`` reads them within 0.8 ps of
+sign-off's setup and 0.4 ps of its hold at both corners. The cause of release 1.4's gap of 28 ps is the router's
+default extraction, which reads 7.4% more wire capacitance than sign-off's. The integration notes, section
+*Derivative with two slot macros (release 1.5)*, state what differs.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.4 holds, except the views' gap, which the derivative's SPEFs close. Besides that:
+
+- The fakeram views give a 64x256 and a 256x256 macro the same energy per clock edge and the same access time.
+  Most of the derivative's saving at the macros therefore comes from having six fewer macros in the views, not
+  from a measured property of larger SRAMs, which cost more per access. The macro power, 56.80 mW, is an
+  estimate, and so is every power figure that includes it.
+- The plan's expected power, 68.8 mW, left out the drop analysis's macro power that sign-off adds to the total,
+  6.0 mW less for the derivative, so the measured figure lies 6.2 mW below it.
+- The plan expected a 15% shorter clock tree, but the insertion delay came out 8.2 ps longer than release 1.4's.
+- The extraction setting of the derivative's SPEFs was matched against sign-off's extraction on three layouts.
+  Short nets still read 8 to 15% heavy, and the clock arrivals read about 3 ps early against sign-off's.
+- No flat timing with the core and no derivative of the 1 GHz grade were run.
 
 Release 1.4
 -----------

@@ -52,3 +52,4 @@ signoff_release_1_3_clean_checkout,sign-off of releases 1.0 to 1.3 from a clean 
 m14_first_layout,final stage of the derivative's first layout,121.0,0.0,10.3,2,0,6646,48787,m14_first_layout.rst
 m14_signoff_first,sign-off of the derivative with --release (failed: no record rows yet),123.5,,10.0,2,0,6646,48787,m14_closure.rst
 m14_signoff_record,sign-off of the derivative with --record (pass),123.5,,10.0,2,0,6646,48787,m14_closure.rst
+signoff_release_1_5_clean_checkout,sign-off of all seven levels from a clean checkout (pass; figures of the derivative),123.5,,10.0,2,0,6646,48787,release_1_5.rst

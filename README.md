@@ -9,25 +9,20 @@ the north-west corner to the instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Releases 1.0 to 1.3 are signed off.** Release 1.0 (commit e205ebe, tag `v1.0`) is the first hand-off. Release
-1.1 (05b3555, `v1.1`) adds a replay threshold as an engineering change on the routed 1.0 layout (`eco/eco1`,
-`flow/eco1.tcl`). Release 1.2 (222f593, `v1.2`) adds the 1 GHz grade, built anew at a 1.0 ns core clock in
-`build/1g` (`grade/`, `constraints/1g`, `signoff/frp_1g.toml`). Release 1.3 (9d9b1eb, `v1.3`) is the 800 MHz block
-of release 1.1 built anew with clock gates on its register banks, in `build/cg` (`gating/`,
-`signoff/frp_cg.toml`). The 1 GHz grade is not gated. `make signoff` from a clean checkout rebuilds all four
-layouts to GDS and views and gives **SIGNOFF PASS** for each, the last three with `--release`, and every own check
-and the check of the hand-off views pass on each (`runs/release_1_3.rst`, 94 min 23 s from a clean checkout of
-9d9b1eb). `doc/release.rst` gives the history and contents of
-each release and what rests on estimates.
+**Releases 1.0 to 1.5 are signed off.** Release 1.0 (commit e205ebe, tag `v1.0`) is the first hand-off. Release
+1.1 (05b3555, `v1.1`) adds a replay threshold as an engineering change on the routed 1.0 layout (`eco/eco1`).
+Release 1.2 (222f593, `v1.2`) adds the 1 GHz grade (`grade/`, `build/1g`). Release 1.3 (9d9b1eb, `v1.3`) builds
+the 800 MHz block of release 1.1 anew with clock gates on its register banks (`gating/`). Release 1.4 (bcc5c99,
+`v1.4`) builds the gated block anew with 118 islands of spare cells (`frp_sp`, `spares/`) and fixes review
+finding E6 by a metal-only change on four spares (`frp_eco2`, `eco/eco2`).
 
-**Release 1.4 is signed off** (commit bcc5c99, tag `v1.4`). The block with spare cells (`frp_sp`, `build/sp`, `spares/`) is release 1.3's
-gated block built anew with 118 islands of spares and 15 spare clock gates, and the metal-only change on it
-(`frp_eco2`, `eco/eco2`) fixes review finding E6 by rewiring four spares on M1 to M5; it adds, moves and resizes
-no cell. Both give **SIGNOFF PASS** with `--release`, with every own check and the views check passing
-(`runs/sp_closure.rst`, `runs/eco2_metal_change.rst`, commit 307adcc). `make signoff` from a clean checkout of
-bcc5c99 rebuilds all six layouts to GDS and views and gives **SIGNOFF PASS** for each, the last five with
-`--release`, and every own check and the views check pass on each (`runs/release_1_4.rst`, 4 h 17 min 24 s). Every final
-DEF comes out as signed off.
+**Release 1.5** (commit 1e698f1, tag `v1.5`) adds a derivative, `frp_m14` (`m14/`, `build/m14`), with release
+1.4's function and its footprint slots in two 256x256 macros, 14 macros in all, in an L of 39,705 um2 against
+54,798 um2, at 62.55 mW against 82.49 mW (the macro power is an estimate). `make signoff` from a clean checkout
+of 1e698f1 rebuilds all seven layouts to GDS and views and gives **SIGNOFF PASS** for each, the last six with
+`--release`, with every own check and the views check passing and every final DEF as signed off
+(`runs/release_1_5.rst`, 3 h 1 min 56 s). `doc/release.rst` gives the history and contents of each release and
+what rests on estimates.
 
 ## Targets and results
 
@@ -35,7 +30,8 @@ Each column comes from its release's recorded sign-off and own checks, which its
 1.0 from `runs/reset_phase_closure.rst` (commit e205ebe), release 1.1 from `runs/eco1_replay_threshold.rst`
 (05b3555), the grade from `runs/grade_closure.rst` (222f593), release 1.3 from `runs/cg_closure.rst` (commit
 3c974ea, figures in `runs/signoff.csv` rows `frp_cg`) and release 1.4 from `runs/sp_closure.rst` and
-`runs/eco2_metal_change.rst` (block with spares e602907, change 307adcc; rows `frp_sp`, `frp_eco2`). Timing and
+`runs/eco2_metal_change.rst` (block with spares e602907, change 307adcc; rows `frp_sp`, `frp_eco2`), release 1.5
+from `runs/m14_closure.rst` (layout of d176079, record 2dcf1e5; rows `frp_m14`). Timing and
 power figures through the macros rest on their typical-only views and are estimates.
 
 | Target (specification) | Limit | 1.0 | 1.1 | 1.2 (1 GHz grade) | 1.3 (gated) | 1.4 (spares; change) | 1.5 (derivative) | Check |
@@ -76,10 +72,9 @@ and from inside the block, are listed in `doc/release.rst` under *What was not c
   arrivals count zero for the macros' own clock paths. Every timing figure through a macro, and every power
   figure that includes the macros, is an estimate. By the same views, gates on the macro clocks of release 1.3
   could remove up to 30.75 mW more (plan, section *Clock gating*).
-- The hand-off SPEF is the router's extraction. On the final layout of release 1.0 its worst paths read within
-  0.5 ps of sign-off's, but on an earlier layout an inner path read 15.8 ps worse in setup and 1.0 ps better in
-  hold. The changed block of release 1.4 reads its worst path, the change's own, at +30.6 ps against sign-off's
-  +58.6 ps at SS.
+- Up to release 1.4 the hand-off SPEF is the router's extraction, which reads 7.4% more wire capacitance than
+  sign-off's. The changed block of release 1.4 reads its worst path at +30.6 ps against sign-off's +58.6 ps at
+  SS. The derivative hands off one SPEF a corner that reads within 0.8 ps of sign-off (`runs/m14_closure.rst`).
 - In shift mode an OpenSTA timer passes no rising edge through the kit's clock gate while `scan_en` is high,
   because of a condition on the gate's clock arc in the kit's Liberty. Sign-off removes it, and so must an
   integrator's timer (`doc/integration.rst`).
@@ -94,6 +89,9 @@ and from inside the block, are listed in `doc/release.rst` under *What was not c
   retire wire across the core kept its 690 ps (finding G2 in `doc/design_review.rst`, `doc/integration.rst`).
 - 1 GHz grade: the VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above the block. The south band
   below the lowest VSS bump row reads 9 to 13 mV (`runs/grade_closure.rst`).
+- Release 1.5: the fakeram views give a 64x256 and a 256x256 macro the same energy per clock edge and the same
+  access time, so most of the derivative's saving at the macros comes from six fewer macros in the views, not
+  from a measured property of larger SRAMs, which cost more per access. Its macro power is an estimate.
 - Release 1.4: no change that takes a spare flop, and no hold repair from spares, was run (review rows S5 and S6
   in `doc/design_review.rst`).
 - `signoff/pending` holds one project row, a mutant in the sweep row's gate enable of release 1.3 (review draw
@@ -106,35 +104,28 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants, the
-reference model's tests and the own checks' tests, the flow through placement (which stops on an unconstrained
+For each level it runs the sign-off command's lock and design checks, and where the level has RTL or a bench of
+its own the bench, coverage and mutants, then the flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of
-the placed netlist against the RTL, the proof of the clocking unit's rules (`make proof`), the early sign-off on
-the placed DEF and the floorplan check. For the engineering change it applies the patches to a copy and runs the
-change's lock, design, bench, coverage and mutants, and the patched model's tests. For the 1 GHz grade, whose RTL
-is that of the change, it runs the lock and design checks, the grade's flow through placement, the equivalence
-proof of its placed netlist, its early sign-off and its floorplan check. For the gated block, whose RTL differs,
-it runs the lock, design, bench, coverage and mutants, and the same flow, proof and checks. For the block with
-spares it runs the lock and design checks, the flow through placement with the islands in, the early sign-off and
-the equivalence of the placed netlist; for the metal-only change, the lock, design, bench, coverage and mutants on
-the patched copy and the patched model's tests, and for the gated block the proof of the BTB write data (`make
-cg-btb-data-proof`). It runs the released levels and the gated levels in two groups side by side. `.ci/run` in
-a fresh clone with an empty build folder and an empty `HOME`, alone on the machine, took 20 min 39 s on commit
-202bb0e, package installs included (`runs/release_1_4_status.rst`). `make signoff`
-rebuilds every stage to GDS and the hand-off views (`make views`) and runs the whole sign-off, the own checks
-(`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views (`make check-views`),
-and then does the same for the change on top of it, for the 1 GHz grade and for the gated block. Any target runs
-on the change as `make eco-TARGET` (for example `make eco-views`) and on the grade as `make grade-TARGET` (for
-example `make grade-place`); `make grade-first-paths` and `make grade-paths-STAGE` sort the grade's worst paths by
-cause. `make picture` draws the layout picture above from the final layout of release 1.0, `make
-eco-cells-picture` rings the change's cells (`runs/images/eco1_cells.png`), and `make grade-picture` draws the
-grade's routed layout (`runs/images/1g_layout.png`). Any target runs on the gated block as `make cg-TARGET`, `make
-cg-gates-picture` rings its clock gates on its routed layout (`runs/images/cg_layout.png`), `make bank-table`
-measures the enable duty of every register bank and applies the gate rule (`gating/banks.tsv`), `make gate-rule`
-gives the energies behind the rule, and `make power-breakdown` (or `make cg-power-breakdown`) takes a sign-off
-run's power apart by group and unit. Any target runs on the block with spares as `make sp-TARGET` and on the
-metal-only change as `make eco2-TARGET`; `make sp-spares-picture` rings the islands (`runs/images/sp_layout.png`)
-and `make eco2-wiring-picture` draws the change's wiring (`runs/images/eco2_wiring.png`).
+the placed netlist against the RTL, the early sign-off on the placed DEF and the floorplan check. It also runs
+the reference model's tests, the own checks' tests, the proof of the clocking unit's rules (`make proof`) and the
+proof of the gated BTB write data (`make cg-btb-data-proof`). The released levels, the gated levels and the
+derivative run as three groups side by side. `.ci/run` in a fresh clone with an empty build folder and an empty
+`HOME` took 23 min 35 s on commit 6063653, package installs included (`runs/release_1_5.rst`).
+
+`make signoff` rebuilds every level to GDS and the hand-off views (`make views`) and runs the whole sign-off,
+the own checks (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off views
+(`make check-views`). The levels run in five sequences, two at a time (`SIGNOFF_JOBS`): release 1.0 and its
+change, the block with spares and its metal-only change, the derivative, the gated block and the grade. The
+sign-off command runs for one level at a time, since each run takes up to about 25 GB. Each layout keeps its
+pinned thread count of 8, so its result does not depend on what runs beside it, and each sequence logs to
+`build/signoff/logs`. Any target runs on a level as `make LEVEL-TARGET`, with `eco`, `grade`,
+`cg`, `sp`, `eco2` and `m14` (for example `make m14-place`). Pictures: `make picture` (release 1.0, above),
+`make eco-cells-picture`, `make grade-picture`, `make cg-gates-picture`, `make sp-spares-picture`,
+`make eco2-wiring-picture` and `make m14-beside-picture`, into `runs/images`. `make bank-table` and
+`make m14-bank-table` measure the enable duty of every register bank and apply the gate rule, `make gate-rule`
+gives the energies behind the rule, and `make power-breakdown` (or `make LEVEL-power-breakdown`) takes a
+sign-off run's power apart by group and unit; `make grade-first-paths` sorts the grade's worst paths by cause.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The ASAP7
@@ -144,7 +135,7 @@ committed.
 ## Layout of the repository
 
 | Folder | Contents |
-| --- | --- | --- |
+| --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top module `frp` |
 | `tb/` | Top-level testbench, SRAM models (`tb/macros`), scan and four-state benches |
 | `formal/` | Proof of the clocking unit's rules |
@@ -154,6 +145,8 @@ committed.
 | `constraints/` | SDC for the functional and the shift mode; `constraints/1g` for the 1 GHz grade |
 | `grade/` | Speed grades: the build targets, and each grade's design file and flow settings |
 | `gating/` | Register clock gating: the RTL patches, the bank table, the design file, flow settings and build targets |
+| `spares/` | Spare cells: the design file, flow settings and build targets of the block with spares |
+| `m14/` | Derivative with two slot macros: its RTL patch, macro model, bank table, design file, flow settings and build targets |
 | `flow/` | Layout stages, from floorplan to final views, and the script of each engineering change |
 | `scripts/` | Own checks, floorplan check, check of the hand-off views, GDS merge and picture |
 | `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
