@@ -47,13 +47,15 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	touch $@
 
-# mend of the close filter
-# The mend is a change of its own, applied last to the sources of each level that it mends: release 1.4's
-# change, the derivative and the 1 GHz grade. The patches in its folder change/ apply to the bench and model of
-# release 1.4's change alone.
-MEND                = eco3
-MEND_PATCHES        = $(sort $(wildcard eco/$(MEND)/*.patch))
-MEND_CHANGE_PATCHES = $(MEND_PATCHES) $(sort $(wildcard eco/$(MEND)/change/*.patch))
+# mends
+# Each mend is a change of its own, applied last, in order, to the sources of each level that it mends:
+# release 1.4's change, the derivative and the 1 GHz grade. eco/eco3 mends the close filter and eco/eco4 the
+# registered core reset after a joint reset of one edge. The patches in a mend's folder change/ apply to the
+# bench and model of release 1.4's change alone.
+MENDS               = eco3 eco4
+MEND_PATCHES        = $(foreach mend,$(MENDS),$(sort $(wildcard eco/$(mend)/*.patch)))
+MEND_CHANGE_PATCHES = $(foreach mend,$(MENDS),$(sort $(wildcard eco/$(mend)/*.patch)) \
+                        $(sort $(wildcard eco/$(mend)/change/*.patch)))
 
 # The frozen release is brought up to date first, except for targets that need no layout.
 ECO_FROZEN_MAKE ?= $(MAKE) --no-print-directory final

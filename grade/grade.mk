@@ -1,7 +1,7 @@
 # speed grades
 # A speed grade is a new implementation of the released function at another clock, from synthesis to the
 # hand-off views, in a build folder of its own. Its RTL is release 1.1's: the sources with the first engineering
-# change's patches applied, then the grade's own patches in grade/NAME and the close filter's mend, in a copy.
+# change's patches applied, then the grade's own patches in grade/NAME and the mends, in a copy.
 # Its constraints lie in constraints/NAME, its flow settings in grade/NAME/config.mk, which override
 # flow/config.mk, and its sign-off configuration is signoff/DESIGN_NAME.toml. Targets named grade-TARGET run
 # TARGET on the grade: make grade-place, make grade-signoff-level.

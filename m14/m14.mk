@@ -1,7 +1,7 @@
 # derivative with two slot macros
 # The derivative is release 1.4's change built anew, with the footprint slots in two 256x256 macros, in a
 # smaller L and a build folder of its own. Its sources are the gated block's with the change's patches, the
-# close filter's mend and then its own, applied in that order to one copy. Its flow settings are m14/config.mk, which override
+# mends and then its own, applied in that order to one copy. Its flow settings are m14/config.mk, which override
 # spares/config.mk, and its sign-off configuration is signoff/DESIGN_m14.toml. Targets named m14-TARGET run
 # TARGET on it: make m14-place, make m14-signoff-level.
 M14         = m14

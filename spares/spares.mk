@@ -36,10 +36,10 @@ sp-%: sp-src
 
 # metal-only change
 # The second engineering change rewires spare cells on the routed layout of the block with spare cells, on
-# the metal and via layers that the plan allows. It holds two terms: the rebuild of a footprint below the
-# replay threshold (eco/eco2) and the close filter's mend (eco/eco3). Their RTL, bench and model patches are
-# applied after the gated block's, and its sign-off configuration is signoff/DESIGN_eco2.toml. Targets named
-# eco2-TARGET run TARGET on it.
+# the metal and via layers that the plan allows. It holds three terms: the rebuild of a footprint below the
+# replay threshold (eco/eco2), the close filter's mend (eco/eco3) and the core reset's mend (eco/eco4). Their
+# RTL, bench and model patches are applied after the gated block's, and its sign-off configuration is
+# signoff/DESIGN_eco2.toml. Targets named eco2-TARGET run TARGET on it.
 ECO2         = eco2
 ECO2_SRC     = build/$(ECO2)/src
 ECO2_PATCHES = $(CG_PATCHES) $(sort $(wildcard eco/$(ECO2)/*.patch)) $(MEND_CHANGE_PATCHES)
