@@ -8,7 +8,9 @@ the same registers, and the loads of the valid bit that belong to the store's ta
 the netlist's logic on random register values. The term is then built on the nearest island that holds the
 kinds it needs. The mend makes the capture unit's removing |(filter_hit & (removed | allocate)) and keeps the
 close filter from skipping a close while the snoop unit requests a clear. It is found and built the same way on
-islands of its own. Both are written as one plan for the layout stage.
+islands of its own. The reset mend holds the registered core reset low in the first cycle of a joint reset as
+well: the register's input becomes rst_core_n & !axi_hold & !joint_reset. All three are written as one plan for
+the layout stage.
 """
 import argparse
 import gzip
@@ -637,6 +639,155 @@ def map_mend(net, cells, layout, allowed, used, mask, prefix="eco3"):
     }
 
 
+# The reset mend ANDs !joint_reset, which the clocking unit already forms from the two sampled reset inputs,
+# into the net rst_core_n & !axi_hold that feeds the registered core reset through buffers and inverters. A
+# NAND2 and an inverter of one island form the AND, and the net's loads move to the inverter's output.
+RESET_TEMPLATE = [
+    ("reset", "nand2", 0, {"A": "%held", "B": "running"}, "Y", "reset_n_n"),
+    ("reset", "inv", 0, {"A": "@reset_n_n"}, "Y", "reset_n"),
+]
+
+
+def map_reset(net, cells, layout, allowed, used, mask, prefix="eco4"):
+    """The mend of the registered core reset, on the free island nearest the loads of the net that it cuts. The
+    clocking unit's registers and the reset port are found by name, the cut net in the register's input chain
+    and the net !joint_reset by simulating the netlist on random register values. used names the spares already
+    taken."""
+    flops = {}
+    for instance in net.instances.values():
+        if "QN" in instance.pins and "D" in instance.pins:
+            flops.setdefault(instance.name.split("$")[0], []).append(instance)
+
+    def register(name):
+        if len(flops.get(name, [])) != 1:
+            raise SystemExit("eco map: register %s found %d times" % (name, len(flops.get(name, []))))
+        return flops[name][0]
+
+    sources = random_sources(net, cells, mask)
+    values = simulate(net, cells, sources, mask)
+
+    def true_value(name):
+        return ~values[net.canonical(register(name).pins["QN"][0])] & mask
+
+    if "rst_core_n" not in net.ports:
+        raise SystemExit("eco map: no port rst_core_n")
+    reset_input = values[net.canonical("rst_core_n")]
+    held = reset_input & ~true_value("u_clocking.axi_hold") & mask
+    running = (true_value("u_clocking.core_reset_seen_n") | true_value("u_clocking.axi_reset_seen_n")) & mask
+    if bin(~running & mask).count("1") < WORDS // 8:
+        raise SystemExit("eco map: a joint reset is true in too few patterns")
+
+    # the register's input chain of buffers and inverters, back to the net that forms held
+    flop = register("u_clocking.core_rst_n")
+    chain = [net.canonical(flop.pins["D"][0])]
+    while len(gate_inputs(net, cells, chain[-1])) == 1:
+        chain.append(gate_inputs(net, cells, chain[-1])[0])
+    if values.get(chain[0]) != held:
+        raise SystemExit("eco map: the core reset register's input is not rst_core_n & !axi_hold")
+    cut = chain[-1]
+    if len(chain) < 2 or values[cut] != held:
+        raise SystemExit("eco map: the chain before the core reset register starts at %s, which is not"
+                         " rst_core_n & !axi_hold" % cut)
+    print("reset mend: %s = rst_core_n & !axi_hold, %d stages before the register" % (cut, len(chain) - 1))
+
+    # nets of !joint_reset outside the cut's fan-out, which would close a loop
+    fanout = set()
+    frontier = [cut]
+    while frontier:
+        name = frontier.pop()
+        if name not in fanout:
+            fanout.add(name)
+            frontier += [o for i, _ in net.loads.get(name, []) for o in gate_outputs(net, cells, i) or []]
+    candidates = {"running": sorted(n for n, v in values.items() if v == running and n not in fanout)}
+    if not candidates["running"]:
+        raise SystemExit("eco map: no net carries !joint_reset")
+    moves = [(i, p) for i, p in net.loads.get(cut, []) if gate_outputs(net, cells, i) == [chain[-2]]]
+    if len(moves) != 1:
+        raise SystemExit("eco map: %s has %d loads in the register's input chain, expected one"
+                         % (cut, len(moves)))
+
+    components = layout["components"]
+    nets = layout["nets"]
+
+    def on_allowed(name):
+        entry = nets.get(name)
+        return entry is not None and entry["layers"] <= allowed
+
+    places = [components[i] for i, _ in moves if i in components]
+    anchor_x = sum(x for _, x, _ in places) // len(places)
+    anchor_y = sum(y for _, _, y in places) // len(places)
+    islands = read_islands(components)
+    needed = {(kind, index) for _, kind, index, _, _, _ in RESET_TEMPLATE}
+    usable = []
+    for number, island in islands.items():
+        free = {key for key, name in island["cells"].items() if name not in used}
+        if not needed <= free or not on_allowed("spare_%d_tie" % number):
+            continue
+        x = sum(island["x"]) // len(island["x"])
+        y = sum(island["y"]) // len(island["y"])
+        usable.append((abs(x - anchor_x) + abs(y - anchor_y), number, x, y))
+    if not usable:
+        raise SystemExit("eco map: no island for the reset mend")
+    number, centre_x, centre_y = min(usable)[1:]
+
+    def distance(name):
+        pins = [components[i] for i, _ in nets[name]["pins"] if i in components]
+        return min(abs(x - centre_x) + abs(y - centre_y) for _, x, y in pins) if pins else 10 ** 9
+
+    gates = {}
+    labels = {}
+    new_nets = []
+    rerouted = {cut, "spare_%d_tie" % number}
+    for _, kind, index, inputs, output, label in RESET_TEMPLATE:
+        pins = {}
+        for pin, literal in inputs.items():
+            if literal.startswith("@"):
+                pins[pin] = labels[literal[1:]]
+            elif literal == "%held":
+                pins[pin] = cut
+            else:
+                choices = sorted((distance(n), n) for n in candidates[literal] if on_allowed(n))
+                if not choices:
+                    raise SystemExit("eco map: no net for %s on the allowed layers" % literal)
+                pins[pin] = choices[0][1]
+                rerouted.add(choices[0][1])
+        labels[label] = "%s_%s" % (prefix, label)
+        pins[output] = labels[label]
+        new_nets.append(labels[label])
+        gates[islands[number]["cells"][(kind, index)]] = pins
+    for name in sorted(rerouted):
+        if not on_allowed(name):
+            raise SystemExit("eco map: net %s has wires above the allowed layers" % name)
+
+    # Check the term by simulation: the new net is held & !joint_reset, and the register's input follows it
+    # through the chain.
+    computed = dict(values)
+    for instance, pins in gates.items():
+        computed.update(evaluate(cells, components[instance][0], pins, computed, mask))
+    if computed[labels["reset_n"]] != held & running:
+        raise SystemExit("eco map: the reset mend's term does not match the change")
+    moved = {move: labels["reset_n"] for move in moves}
+    for name in reversed(chain[:-1]):
+        instance = net.instances[net.drivers[name][0]]
+        pins = {pin: moved.get((instance.name, pin), net.canonical(nets_of[0]))
+                for pin, nets_of in instance.pins.items() if nets_of}
+        computed.update(evaluate(cells, instance.master, pins, computed, mask))
+    if computed[chain[0]] != held & running:
+        raise SystemExit("eco map: the core reset register's input does not become rst_core_n & !axi_hold"
+                         " & !joint_reset")
+    print("reset mend: %s = rst_core_n & !axi_hold & !joint_reset" % chain[0])
+
+    return {
+        "islands": {"reset": number},
+        "island_centres_um": {"reset": [centre_x / 1000.0, centre_y / 1000.0]},
+        "gates": gates,
+        "new_nets": new_nets,
+        "moves": [{"instance": i, "pin": p, "from": cut, "to": labels["reset_n"]} for i, p in moves],
+        "nets_rerouted": sorted(rerouted | set(new_nets)),
+        "tie_nets": ["spare_%d_tie" % number],
+    }
+
+
 def net_lengths(layout, plan):
     """Half-perimeter of the cells on each net that the plan touches, before and after its connections, in um.
     A cell counts at its placed origin, as the island centres do."""
@@ -839,13 +990,14 @@ def main():
     if (values[cut] & ~close_below & mask) != (values[cut] & ~(literals["close"] & below) & mask):
         raise SystemExit("eco map: the term does not match the change")
 
-    mend = map_mend(net, cells, layout, allowed, set(plan["gates"]), mask)
-    for key in ("islands", "island_centres_um", "gates"):
-        plan[key].update(mend[key])
-    plan["new_nets"] += mend["new_nets"]
-    plan["moves"] += mend["moves"]
-    for key in ("nets_rerouted", "tie_nets"):
-        plan[key] = sorted(set(plan[key]) | set(mend[key]))
+    for mapper in (map_mend, map_reset):
+        mend = mapper(net, cells, layout, allowed, set(plan["gates"]), mask)
+        for key in ("islands", "island_centres_um", "gates"):
+            plan[key].update(mend[key])
+        plan["new_nets"] += mend["new_nets"]
+        plan["moves"] += mend["moves"]
+        for key in ("nets_rerouted", "tie_nets"):
+            plan[key] = sorted(set(plan[key]) | set(mend[key]))
 
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1, sort_keys=True)

@@ -21,10 +21,11 @@ start = "build/sp/flow/11_final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# goals of the change: no cell added, moved or resized, and the twenty-eight nets of the two mapped terms routed
-# again (for the replay threshold four new nets, the four nets that it taps or cuts and the tie nets of its two
-# islands, and for the mend of the close filter six new nets, the ten nets that it taps or cuts and the tie nets
-# of its two islands)
+# goals of the change: no cell added, moved or resized, and the thirty-three nets of the three mapped terms
+# routed again (for the replay threshold four new nets, the four nets that it taps or cuts and the tie nets of its
+# two islands, for the mend of the close filter six new nets, the ten nets that it taps or cuts and the tie nets
+# of its two islands, and for the mend of the core reset two new nets, the two nets that it taps or cuts and the
+# tie net of its island)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 33
 
 # power goal of the block with spare cells, which a metal-only change keeps
 [[goal]]
