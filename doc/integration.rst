@@ -6,10 +6,11 @@ and east of the instruction TLB and L1-I tags, with its fetch port facing the fe
 port facing the back end on the south, and its snoop and control ports facing the L2 on the east. Its behaviour
 at the ports is specified in *Interface and behaviour*.
 
-Release 1.6 delivers three levels: the 800 MHz block with spare cells and its metal-only changes (``frp_eco2``),
+Release 1.7 delivers three levels: the 800 MHz block with spare cells and its metal-only changes (``frp_eco2``),
 the 1 GHz grade (``frp_1g``) and the derivative with two slot macros (``frp_m14``), each with the close filter's
-mend. Releases 1.0, 1.1 and 1.3 are withdrawn. The sections below still start from release 1.0, whose outline,
-pins, grid rules and budgets the delivered levels share, and the sections on each level state what differs.
+mend of release 1.6 and the core reset's mend of release 1.7. Releases 1.0, 1.1 and 1.3 are withdrawn. The sections
+below still start from release 1.0, whose outline, pins, grid rules and budgets the delivered levels share, and the
+sections on each level state what differs.
 
 Figures below come from the final layout of the run record *Hand-off views*, unless another run is named. That
 record holds the ``make check-views`` run against the recorded whole sign-off of the same layout. Figures that pass
@@ -375,14 +376,16 @@ Known weaknesses
 -----------
 
 The 1 GHz grade is a second layout of the block of release 1.1, built from synthesis on and signed off at a 1.0
-ns core clock (run record *1 GHz grade: closure and sign-off*), and built again in release 1.6 with the close
-filter's mend (run record *Close filter mend on three levels*). Its function is release 1.1's with the mend. Its
+ns core clock (run record *1 GHz grade: closure and sign-off*), and built again in release 1.7 with the close
+filter's mend of release 1.6 and the core reset's mend (run records *Close filter mend on three levels* and *Core
+reset mend on three levels*). Its function is release 1.1's with both mends. Its
 outline and notch, the positions of all 399 signal pins, the macro positions, the bump grid it assumes and its
 power grid are those of release 1.0, except that its core straps stop 1.5 um from the macros along their length,
 and its abstract has the same pin shapes. ``make grade-views`` writes its views into
 ``build/1g/flow/views/`` with the same names as release 1.0's, and ``make grade-check-views`` read them as
-described above: every port is constrained in both modes, and the worst slack at the views is +55.6 ps setup at
-SS and +5.1 ps hold at FF in ``func``, against +66.1 ps and +4.7 ps in sign-off. The differences below are all
+described above: every port is constrained in both modes, and the worst slack at the views is +73.2 ps setup at
+SS and +9.0 ps hold at FF in ``func`` and +5.7 ps hold at FF in ``shift``, against +74.4 ps, +8.5 ps and +4.5 ps
+in sign-off. The differences below are all
 that an integrator of the grade has to take into account.
 
 Clocks
@@ -401,26 +404,26 @@ those of *Interface and behaviour*. The tree is built anew, so the insertion del
      - Mean
    * - ``core_clk``
      - SS
-     - 213.3
-     - 240.6
-     - 221.3
+     - 210.1
+     - 252.8
+     - 220.5
    * - ``core_clk``
      - FF
-     - 134.6
-     - 157.1
-     - 140.6
+     - 133.7
+     - 169.8
+     - 140.1
    * - ``axi_clk``
      - SS
-     - 216.2
-     - 220.9
-     - 219.7
+     - 222.7
+     - 224.1
+     - 223.1
    * - ``axi_clk``
      - FF
-     - 140.6
-     - 146.6
-     - 145.3
+     - 146.2
+     - 147.7
+     - 146.8
 
-The 22 macro clock pins are reached between 220.5 and 240.6 ps at SS and between 138.2 and 157.1 ps at FF,
+The 22 macro clock pins are reached between 218.9 and 246.2 ps at SS and between 138.7 and 164.2 ps at FF,
 per pin in the grade's ``macro_clock_arrivals.tsv``.
 
 Port budgets
@@ -457,7 +460,7 @@ These are requirements on the 1 GHz core, not properties of the block. The retir
 the core, and a wire does not shorten with the clock: the core must deliver ``retire_*`` within 552 ps of the
 block's clock, against 690 ps at 800 MHz. The worst ``retire_valid`` path of the grade's layout of release 1.2
 had +42.4 ps on the router's parasitics, so with 690 ps it would have missed by about 96 ps (finding G2 in *Design
-review*). The layout of release 1.6 was not timed with 690 ps.
+review*). The layout of release 1.7 was not timed with 690 ps.
 
 The budgets count from the same kind of reference registers as above, chosen anew for the grade's tree:
 
@@ -470,32 +473,32 @@ The budgets count from the same kind of reference registers as above, chosen ane
      - Arrival at SS, FF (ps)
    * - ``func``
      - ``core_clk``
-     - ``u_capture.open_slots[48]$_DFFE_PP_/CLK``
-     - 221.3, 140.6
+     - ``u_btb_update.queue_pc[74]$_DFFE_PP_/CLK``
+     - 220.4, 140.2
    * - ``func``
      - ``axi_clk``
-     - ``u_axi_regs.read_data[30]$_DFFE_PP_/CLK``
-     - 220.6, 146.0
+     - ``u_axi_regs.counter_clear$_DFF_P_/CLK``
+     - 223.0, 146.8
    * - ``shift``
      - ``core_clk``
-     - ``u_capture.open_slots[48]$_DFFE_PP_/CLK``
-     - 221.3, 140.6
+     - ``u_btb_update.queue_pc[74]$_DFFE_PP_/CLK``
+     - 220.4, 140.2
 
 Power
 ~~~~~
 
-The grade draws 113.2 mW over the workload at 1 GHz, against 91.2 mW for release 1.0 at 800 MHz, for about the
-same energy per workload. Its own drop is 1.18% on VDD and 1.89% on VSS with the specification's macro power
-scaled to 1 GHz, so the levels above it have 0.82 points left on VDD and only 0.11 points on VSS of the 2% per
+The grade draws 113.5 mW over the workload at 1 GHz, against 91.2 mW for release 1.0 at 800 MHz, for about the
+same energy per workload. Its own drop is 1.30% on VDD and 1.90% on VSS with the specification's macro power
+scaled to 1 GHz, so the levels above it have 0.70 points left on VDD and only 0.10 points on VSS of the 2% per
 rail. The VSS drop is highest along the south edge, below the lowest VSS bump row.
 
 Weaknesses of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The VSS margin of 0.11 points leaves the chip's grid almost nothing on that rail.
-- Hold slack is +4.7 ps at FF in both modes, on the input path from ``retire_valid`` to
-  ``u_retire_queue.ev_retire_stall``.
-- The grade uses more LVT and SLVT than release 1.1: 27.5% LVT, 63.6% RVT and 8.9% SLVT of 61,140 cells.
+- The VSS margin of 0.10 points leaves the chip's grid almost nothing on that rail.
+- Hold slack at FF is +8.5 ps in ``func`` and +4.5 ps in ``shift``, the latter on the input path from
+  ``s_axi_wstrb[0]`` to ``u_axi_regs.held_strobe``, which shift mode times against the core clock.
+- The grade uses more LVT and SLVT than release 1.1: 26.8% LVT, 60.2% RVT and 13.0% SLVT of 61,133 cells.
 - The weaknesses listed above for release 1.0 apply to the grade as well.
 
 Gated block (release 1.3)
@@ -577,8 +580,9 @@ differences below are all that an integrator of release 1.4 has to take into acc
 
 - Spare cells: 118 islands of twelve cells each (inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2, a hold
   cell and a scan flop) stand among the logic, 2.8% of the placed cells. Their inputs are tied low and their
-  outputs are open; the block draws 0.05 mW more than release 1.3. Four of them carry release 1.4's change and
-  six the close filter's mend of release 1.6 (run record *Close filter mend on three levels*).
+  outputs are open; the block draws 0.05 mW more than release 1.3. Four of them carry release 1.4's change,
+  six the close filter's mend of release 1.6 and two the core reset's mend of release 1.7 (run records *Close
+  filter mend on three levels* and *Core reset mend on three levels*).
 - Clocks: the block holds 125 clock gates, release 1.3's 110 and 15 spare clock gates, whose test enable is
   ``scan_en`` like every other gate's. The Liberty condition on the gate's clock arc (*Known weaknesses*) now
   touches all 125 in shift mode. The spare flops are on the scan chains, 572 or 573 flops a chain, and are cleared
@@ -586,13 +590,14 @@ differences below are all that an integrator of release 1.4 has to take into acc
   284.0 ps at SS and between 144.5 and 176.4 ps at FF, ``axi_clk`` between 243.8 and 257.0 ps and between 153.3
   and 164.1 ps; the macro clock pins, per pin in ``macro_clock_arrivals.tsv``, between 256.7 and 284.0 ps at SS
   and between 160.3 and 176.4 ps at FF.
-- Timing and power: setup at SS is +58.9 ps on the change's own path (+96.5 ps before it), hold at FF +9.2 ps in
+- Timing and power: setup at SS is +58.6 ps on the change's own path (+96.5 ps before it), hold at FF +8.7 ps in
   ``shift`` and +9.4 ps in ``func``. The block draws 82.49 mW over the workload, of which 76.50 mW are the macros,
   an estimate. The drop is 0.91% on VDD and 1.48% on VSS.
-- Views: their SPEF is the router's extraction. On the changed block the views read +31.6 ps of setup at SS
-  against sign-off's +58.9 ps, on the change's path across the block, and hold within 0.3 ps. In shift mode its
-  hand-off SDC counts the budgets from ``u_retire_queue.buffer[72]``, whose arrival lies 2.5 ps from that of the
-  register that sign-off picks by the same rule on its own extraction. On the block
+- Views: their SPEF is the router's extraction. On the changed block the views read +30.5 ps of setup at SS
+  against sign-off's +58.6 ps, on the change's path across the block, and hold within 0.8 ps. In shift mode its
+  hand-off SDC counts the budgets from ``u_retire_queue.buffer[72]`` and sign-off, by the same rule on its own
+  extraction, from ``u_retire_queue.buffer[192]``; with sign-off's parasitics the two read the worst shift setup
+  at SS within 0.1 ps. On the block
   before the change, 10.5 ps less setup and within 0.4 ps in hold. The router's extractor reads 7.4% more wire
   capacitance than sign-off's from the same rules, because it models a wider surrounding of each wire (run
   record *Derivative: closure and sign-off*). An integrator who times the block flat with sign-off's parasitics
@@ -605,10 +610,10 @@ Derivative with two slot macros (release 1.5)
 
 Release 1.5 is a derivative for a later chip, level ``frp_m14``. It is release 1.4's changed block built anew with
 its footprint slots in two ``fakeram7_256x256`` macros, 14 macros in all, in a smaller L (run records *Derivative:
-first synthesis, outline and first layout* and *Derivative: closure and sign-off*), built again in release 1.6 with
-the close filter's mend (run record *Close filter mend on three levels*). Its function, ports, constraints, pin
-edges and grid rules are those of release 1.4's change, and every port behaves cycle by cycle as in that change
-with the mend. ``make m14-views`` writes its views into ``build/m14/flow/views/``. The differences below are all
+first synthesis, outline and first layout* and *Derivative: closure and sign-off*), built again in release 1.7 with
+the close filter's mend of release 1.6 and the core reset's mend (run records *Close filter mend on three levels*
+and *Core reset mend on three levels*). Its function, ports, constraints, pin edges and grid rules are those of
+release 1.4's change, and every port behaves cycle by cycle as in that change with both mends. ``make m14-views`` writes its views into ``build/m14/flow/views/``. The differences below are all
 that an integrator of the derivative has to take into account.
 
 Outline, notch and pins
@@ -683,23 +688,23 @@ average. The block's supply pins are on M7 at the south edge, as before.
 Clocks, timing and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Clocks: 16 macro clock pins, reached between 248.0 and 277.5 ps at SS and between 151.8 and 169.2 ps at FF
-  (``macro_clock_arrivals.tsv``). ``core_clk`` reaches its flops and macro pins between 235.5 and 277.5 ps at
-  SS, and ``axi_clk`` between 246.8 and 254.7 ps. The block holds 125 clock gates, with 88 spare islands and 15
+- Clocks: 16 macro clock pins, reached between 247.9 and 267.7 ps at SS and between 153.4 and 165.8 ps at FF
+  (``macro_clock_arrivals.tsv``). ``core_clk`` reaches its flops and macro pins between 228.9 and 267.7 ps at
+  SS, and ``axi_clk`` between 232.8 and 244.1 ps. The block holds 125 clock gates, with 86 spare islands and 15
   spare clock gates.
-- Timing: setup at SS is +85.5 ps and hold at FF +8.5 ps in both modes.
-- Power: 62.56 mW over the workload, of which 56.79 mW are the macros. The fakeram views give a 64x256 and a
+- Timing: setup at SS is +123.0 ps and hold at FF +9.5 ps in both modes.
+- Power: 62.37 mW over the workload, of which 56.80 mW are the macros. The fakeram views give a 64x256 and a
   256x256 macro the same energy per clock edge and the same access time, so most of the saving against release
   1.4 comes from having six fewer macros in the views, not from a measured property of the larger SRAMs. A real
   256x256 SRAM costs more per access, and the macro power is an estimate.
-- Drop: 0.99% on VDD and 1.43% on VSS with 3.0 mW for each 256x256 macro, which leaves the levels above 1.01
-  and 0.57 points of the 2% per rail.
+- Drop: 0.97% on VDD and 1.46% on VSS with 3.0 mW for each 256x256 macro, which leaves the levels above 1.03
+  and 0.54 points of the 2% per rail.
 
 Views
 ~~~~~
 
 The derivative hands off one SPEF a corner, ``frp_slow.spef`` and ``frp_fast.spef``, in place of ``frp.spef``.
-They are extracted from the kit's rules with one layer of surroundings each way, which reads within 3.0 ps of
-sign-off's setup in ``func`` and 0.6 ps of its hold at both corners, and the Liberty timing models and the macro clock
+They are extracted from the kit's rules with one layer of surroundings each way, which reads within 0.3 ps of
+sign-off's setup in ``func`` and 0.4 ps of its hold at both corners, and the Liberty timing models and the macro clock
 arrivals are written from them. The slow model goes with ``frp_slow.spef`` and the fast model with
 ``frp_fast.spef``. The other files keep release 1.0's names.

@@ -759,9 +759,9 @@ The 1 GHz grade is a second implementation of the block for the faster core bin.
 1.1, replay threshold included, the same 20 macros, ``REPLAY_ENTRIES`` of 32 and the same L-shaped outline. It
 is built from synthesis to the hand-off views in a build folder of its own, ``build/1g``, and the layouts of
 releases 1.0 and 1.1 are not touched. Its RTL is a copy of the sources with the patches of release 1.1 applied
-(``build/1g/src``) with the close filter's mend of release 1.6 last, its constraints are ``constraints/1g``, its
-flow settings ``grade/1g/config.mk``, which override the flow's grid halo alone, and its sign-off configuration
-is ``signoff/frp_1g.toml``. ``make grade-TARGET`` runs any target on the grade.
+(``build/1g/src``) with the close filter's mend of release 1.6 and the core reset's mend of release 1.7 last,
+its constraints are ``constraints/1g``, its flow settings ``grade/1g/config.mk``, which override the flow's grid
+halo alone, and its sign-off configuration is ``signoff/frp_1g.toml``. ``make grade-TARGET`` runs any target on the grade.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -1412,7 +1412,9 @@ The reach bounds the wires between the cone and an island. A term whose two ends
 a wire between them as long as its two ends lie apart, which only the change's timing at SS holds. Release
 1.4's change takes its compare end from island 61 and its cut end from island 52, and the net between them is
 67.6 um by the cells' places and 68.4 um routed. The close filter's mend of release 1.6 takes six spares on
-islands 100 and 19, next to the capture unit's filter logic, and its longest net is 18.9 um routed.
+islands 100 and 19, next to the capture unit's filter logic, and its longest net is 18.9 um routed. The core
+reset's mend of release 1.7 takes a NAND2 and an inverter on island 10, beside the clocking unit's core reset
+register, and its longest new net is 12.1 um routed.
 
 Timing is repaired from the same islands. At FF, with a 10 ps input slew and a load of 1 to 6 fF, an
 ``HB1xp67`` gives 12 to 15 ps, a ``BUFx2`` 14 to 18 ps and a pair of ``INVx2`` 12 to 16 ps (the LVT Liberty at
@@ -1461,12 +1463,12 @@ Sources
 
 The sources are built in one place, ``build/m14/src``, by copying ``rtl``, ``tb``, ``model`` and ``tests`` and
 applying the patches in this order: release 1.1's change (``eco/eco1``), the gates (``gating``), release 1.4's
-change (``eco/eco2``), the close filter's mend of release 1.6 (``eco/eco3``) and the derivative's own
-(``m14/rtl.patch``). The last adds the wrapper
+change (``eco/eco2``), the close filter's mend of release 1.6 (``eco/eco3``), the core reset's mend of release
+1.7 (``eco/eco4``) and the derivative's own (``m14/rtl.patch``). The last adds the wrapper
 ``frp_sram_256x256`` and changes only the store's macro side. The slot word of index i is row i[7:0] of slot
 macro i[8], as the tag word is, so a slot access enables one of two macros and the read capture is a 2:1
 multiplexer. The port arbiter, its round robin, the read-modify-write and both sweeps are unchanged. The bench is
-that of release 1.4's change, with the mend's cases, and a model of the 256x256 macro of the project's own
+that of release 1.4's change, with the mends' cases, and a model of the 256x256 macro of the project's own
 (``m14/macros``).
 
 The bank table was measured again on the derivative's function over the change's workload run (``make

@@ -8,9 +8,112 @@ release 1.0, which stays frozen. Release 1.2 adds the 1 GHz grade, a second layo
 its register banks. Release 1.4 builds the gated block anew with spare cells in its base layers, and makes a
 functional change on them by metal alone. Release 1.5 adds a derivative with the footprint slots in two larger
 macros, in a smaller L. Release 1.6 mends the close filter in release 1.4's change, the derivative and the grade,
-and withdraws releases 1.0, 1.1 and 1.3. ``make signoff`` in one checkout rebuilds and signs off every level that
-is delivered, in three sequences side by side, with the sign-off command itself running for one level at a time:
-the block with spares and its metal-only change, the derivative and the grade.
+and withdraws releases 1.0, 1.1 and 1.3. Release 1.7 mends the registered core reset in the same three levels.
+``make signoff`` in one checkout rebuilds and signs off every level that is delivered, in three sequences side by
+side, with the sign-off command itself running for one level at a time: the block with spares and its metal-only
+change, the derivative and the grade.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the clocking unit's registered core reset in every level that is still delivered (run record
+*Core reset mend on three levels*). After a joint reset whose two inputs were both sampled low at one edge only,
+the registered core reset rose at the release edge R instead of R+3, so ``retire_ready`` and ``snoop_ready`` were
+high in the cycle after R, and a record and a snoop accepted then were lost when the hold of the joint reset
+pulled the registered reset low again. The register is now also held low while the joint reset lasts, and every
+joint reset follows the table of *Interface and behaviour*, *Clocks and resets*. The registered AXI reset already
+did so and is unchanged. The mend is a change of its own, ``eco/eco4``, whose patches apply after those of
+release 1.6's mend (``eco/eco3``):
+
+- ``frp_eco2``, release 1.4's change, takes the mend by metal alone on the routed layout of the block with spare
+  cells: a NAND2 and an inverter on island 10 rewired on M1 to M5 and V1 to V4, beside the ten spares of release
+  1.4's term and release 1.6's mend, with no cell added, moved or resized and 33 nets routed again.
+- ``frp_m14``, the derivative, and ``frp_1g``, the 1 GHz grade, are built anew from synthesis to GDS from the
+  mended sources with their flow settings unchanged.
+
+``frp_sp`` stays in the build as the frozen layout of ``frp_eco2``, and the withdrawn levels stay as release 1.6
+left them. The release commit carries the annotated tag ``v1.7``.
+
+Sign-off
+~~~~~~~~
+
+All three levels gave **SIGNOFF PASS** in their ``--record`` runs, with every own check and every views check
+passing on each. Their limits are unchanged. ``signoff/pending`` no longer lists the views check of
+``frp_eco2``, which passes on this layout (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``frp_eco2``
+     - ``frp_1g``
+     - ``frp_m14``
+   * - Power over the workload
+     - 83.5 mW, goal 82.7 mW; grade none; derivative 83.5 mW, goal 70.0 mW
+     - 82.49 mW
+     - 113.48 mW
+     - 62.37 mW
+   * - Setup at SS, hold at FF (worst of modes)
+     - slack >= 0
+     - +58.6 ps, +8.7 ps
+     - +74.4 ps, +4.5 ps
+     - +123.0 ps, +9.5 ps
+   * - Skew and insertion delay, core_clk at SS
+     - 80 ps, 350 ps
+     - 45.6 ps, 284.0 ps
+     - 42.6 ps, 252.8 ps
+     - 39.1 ps, 272.0 ps
+   * - Static IR drop, VDD and VSS
+     - 2%
+     - 0.91%, 1.48%
+     - 1.30%, 1.90%
+     - 0.97%, 1.46%
+   * - Cells placed, cell area, final utilization of the L
+     - about 50,000; 52%
+     - 51,401; 6,897 um2; 53.8%
+     - 61,133; 7,550 um2; 55.1%
+     - 48,240; 6,629 um2; 56.7%
+   * - Change to the frozen layout
+     - 0 cells added, moved, resized; the 33 nets of the three terms
+     - 0, 0, 0; 33 nets; layers that differ M2 to M5 and V1 to V4 (``make eco2-mask-compare``)
+     - new layout
+     - new layout
+   * - Spare reach
+     - 28 um from every logic cell to each kind
+     - 20.8 um at most, as release 1.4
+     - no spares
+     - 20.33 um at most, 86 islands
+
+The bench of each level gains four joint resets of one edge in ``+test=reset_joint``, which fail on the sources
+of release 1.6 and pass with the mend. Coverage stays at 100% of lines and branches, and every drawn mutant is
+caught on each level.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The lists of files are those of release 1.5. ``make eco2-views``, ``make m14-views`` and ``make grade-views`` write
+them, and the views checks read them as an integrator does: the derivative within 0.5 ps of sign-off's setup and
+0.4 ps of its hold, the grade within 0.6 ps and 0.5 ps with sign-off's parasitics and 1.2 ps below sign-off's
+setup with the router's, and the 800 MHz block within 0.2 ps and 0.4 ps with sign-off's parasitics and 28.1 ps
+below sign-off's setup with the router's. In shift mode at SS the 800 MHz block's hand-off SDC and sign-off now
+read the same worst setup within 0.1 ps with sign-off's parasitics: sign-off's own pick of the reference register
+moved to ``u_retire_queue.buffer[192]``, whose arrival lies close to that of the hand-off SDC's
+``u_retire_queue.buffer[72]``. The rule that picks the two references is unchanged, so a later layout can set them
+apart again. The integration notes state what differs for an integrator in the section on each level.
+
+What was not checked, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.4 to 1.6 holds for their levels, except the views miss of ``frp_eco2``, which no
+longer occurs. Besides that:
+
+- Hold at FF in the grade is +4.5 ps in shift mode, on the input path from ``s_axi_wstrb[0]`` to
+  ``u_axi_regs.held_strobe``, and +8.5 ps in ``func``.
+- The mend is checked by the bench's directed cases and by sign-off's equivalence and gate-level runs on each
+  level. The proof of the clocking unit (``make proof``) covers the divider and the registered AXI reset, not
+  the registered core reset's timing after a joint reset.
+- The grade's VSS drop of 1.90% leaves 0.10 points of the 2% to the levels above it.
 
 Release 1.6
 -----------
@@ -46,7 +149,7 @@ Sign-off
 
 All three levels gave **SIGNOFF PASS** in their ``--record`` runs and again with ``--release`` in the clean
 checkout, with every own check passing on each. The views check of ``frp_m14`` and ``frp_1g`` passed; that of ``frp_eco2``
-fails in shift mode (``signoff/pending``, row ``eco2_views_shift_reference``, and *What was not checked*). Their
+failed in shift mode (listed in ``signoff/pending`` until release 1.7, and *What was not checked*). Their
 limits are unchanged.
 
 .. list-table::

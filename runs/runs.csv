@@ -59,3 +59,7 @@ filter_mend_1g_record,sign-off of the mended grade with --record (pass),66.1,,4.
 filter_mend_m14_record,sign-off of the mended derivative with --record (pass),85.5,,8.5,,0,6604,48200,filter_mend.rst
 filter_mend_eco2_record,sign-off of release 1.4's change with the mend on spares with --record (pass),58.9,,9.2,,0,6897,51401,filter_mend.rst
 signoff_release_1_6_clean_checkout,sign-off of the four delivered levels from a clean checkout (pass; views check of the change failed in shift mode; figures of the change),58.9,,9.2,,0,6897,51401,release_1_6.rst
+reset_mend_1g_record,sign-off of the grade rebuilt with both mends with --record (pass),74.4,,4.5,,0,7550,61133,reset_mend.rst
+reset_mend_m14_record,sign-off of the derivative rebuilt with both mends with --record (pass),123.0,,9.5,,0,6629,48240,reset_mend.rst
+reset_mend_eco2_first,sign-off of release 1.4's change with both mends on spares with --record (failed: gatesim and equiv on the change's synthesized netlist of release 1.6),58.6,,8.7,,0,6897,51401,reset_mend.rst
+reset_mend_eco2_record,sign-off of release 1.4's change with both mends on spares with --record after its synthesis (pass),58.6,,8.7,,0,6897,51401,reset_mend.rst

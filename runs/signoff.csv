@@ -20,19 +20,19 @@ frp_1g,bench_lookup_latency_cycles,4
 frp_1g,bench_lookup_rate_pct,100
 frp_1g,bench_replay_latency_cycles,6
 frp_1g,bench_retire_rate_pct,100
-frp_1g,cell_area_um2,7510.8
+frp_1g,cell_area_um2,7549.55
 frp_1g,core_area_um2,54798.1
 frp_1g,die_area_um2,54798.1
-frp_1g,excepted_endpoints,194
+frp_1g,excepted_endpoints,196
 frp_1g,exceptions,4
-frp_1g,hold_slack_ns,0.004664
+frp_1g,hold_slack_ns,0.004465
 frp_1g,multicycles,3
 frp_1g,period_ns,1
-frp_1g,power_mw,113.222
-frp_1g,setup_slack_ns,0.066088
-frp_1g,synth_cells,50473
+frp_1g,power_mw,113.483
+frp_1g,setup_slack_ns,0.074371
+frp_1g,synth_cells,49814
 frp_1g,timed_endpoints,42216
-frp_1g,wire_length_um,645544
+frp_1g,wire_length_um,671783
 frp_cg,bench_lookup_latency_cycles,4
 frp_cg,bench_lookup_rate_pct,100
 frp_cg,bench_replay_latency_cycles,6
@@ -76,31 +76,31 @@ frp_eco2,core_area_um2,54798.1
 frp_eco2,die_area_um2,54798.1
 frp_eco2,excepted_endpoints,176
 frp_eco2,exceptions,4
-frp_eco2,hold_slack_ns,0.009176
+frp_eco2,hold_slack_ns,0.008709
 frp_eco2,multicycles,3
 frp_eco2,period_ns,1.25
-frp_eco2,power_mw,82.4914
-frp_eco2,setup_slack_ns,0.058874
-frp_eco2,synth_cells,38822
+frp_eco2,power_mw,82.4913
+frp_eco2,setup_slack_ns,0.058593
+frp_eco2,synth_cells,38960
 frp_eco2,timed_endpoints,42700
-frp_eco2,wire_length_um,694703
+frp_eco2,wire_length_um,694766
 frp_m14,bench_lookup_latency_cycles,4
 frp_m14,bench_lookup_rate_pct,100
 frp_m14,bench_replay_latency_cycles,6
 frp_m14,bench_retire_rate_pct,100
-frp_m14,cell_area_um2,6604.33
+frp_m14,cell_area_um2,6628.96
 frp_m14,core_area_um2,39704.5
 frp_m14,die_area_um2,39704.5
 frp_m14,excepted_endpoints,174
 frp_m14,exceptions,4
-frp_m14,hold_slack_ns,0.008526
+frp_m14,hold_slack_ns,0.009461
 frp_m14,multicycles,3
 frp_m14,period_ns,1.25
-frp_m14,power_mw,62.557
-frp_m14,setup_slack_ns,0.085486
-frp_m14,synth_cells,37766
-frp_m14,timed_endpoints,39440
-frp_m14,wire_length_um,489803
+frp_m14,power_mw,62.3655
+frp_m14,setup_slack_ns,0.123038
+frp_m14,synth_cells,37998
+frp_m14,timed_endpoints,39436
+frp_m14,wire_length_um,512072
 frp_sp,bench_lookup_latency_cycles,4
 frp_sp,bench_lookup_rate_pct,100
 frp_sp,bench_replay_latency_cycles,6

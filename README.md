@@ -9,55 +9,56 @@ the north-west corner to the instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Release 1.6** (commit a7cecff, tag `v1.6`) mends a fault of the capture unit's close filter, which could skip a
-close and lose its region's footprint, in the three levels that are delivered (`eco/eco3`, run record
-`runs/filter_mend.rst`):
+**Release 1.7** (tag `v1.7`) mends the clocking unit's registered core reset, which rose at the release edge, three
+edges early, after a joint reset whose two inputs were both sampled low at one edge only, so that a record or snoop
+accepted in the next cycle was lost in a second reset. The mend (`eco/eco4`, run record `runs/reset_mend.rst`)
+applies after release 1.6's close filter mend (`eco/eco3`, `runs/filter_mend.rst`) to the three levels that are
+delivered:
 
 - `frp_eco2`, the 800 MHz block: release 1.4's gated block with spare cells (`frp_sp`, `spares/`), with the
-  rebuild of release 1.4 and the mend made by metal alone on ten spares (`eco/eco2`, `eco/eco3`).
-- `frp_1g`, the 1 GHz grade of release 1.1's function (`grade/`), built anew with the mend.
+  rebuild of release 1.4 and both mends made by metal alone on twelve spares (`eco/eco2`, `eco/eco3`,
+  `eco/eco4`).
+- `frp_1g`, the 1 GHz grade of release 1.1's function (`grade/`), built anew with both mends.
 - `frp_m14`, the derivative of release 1.5 with its footprint slots in two 256x256 macros in an L of 39,705 um2
-  (`m14/`), built anew with the mend.
+  (`m14/`), built anew with both mends.
 
 Releases 1.0, 1.1 and 1.3 (`frp`, `frp_eco1`, `frp_cg`) are withdrawn in favour of `frp_eco2`, and `frp_sp` is
 signed off only as the frozen layout of the change. Their configurations and scripts, `flow/eco1.tcl` among them,
 stay in the tree outside `make signoff` and CI, and run at commit 1e698f1 (tag `v1.5`), which signed off all seven
-levels of release 1.5. `make signoff` from a clean checkout of a7cecff gave **SIGNOFF PASS** with `--release` for
-every level, and every own check passed, in 1 h 7 min 38 s, with every final DEF as recorded
-(`runs/release_1_6.rst`). The views check of `frp_eco2` misses by 0.5 ps in shift mode and stands in
-`signoff/pending`, so that run ended with `failed: eco2`. `doc/release.rst` gives the history and contents of each
-release and what rests on estimates.
+levels of release 1.5. Each delivered level gave **SIGNOFF PASS** in its recorded run and passed its own checks and
+its views check (`runs/reset_mend.rst`). `doc/release.rst` gives the history and contents of each release and what
+rests on estimates.
 
 ## Targets and results
 
 Each column comes from the level's recorded sign-off (`runs/signoff.csv`) and its own checks on the same layout
-(`runs/filter_mend.rst`). Timing and power figures through the macros rest on their typical-only views and are
+(`runs/reset_mend.rst`). Timing and power figures through the macros rest on their typical-only views and are
 estimates. The figures of the withdrawn releases are in `doc/release.rst`.
 
 | Target (specification) | Limit | 800 MHz block (`frp_eco2`) | 1 GHz grade (`frp_1g`) | Derivative (`frp_m14`) | Check |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, AXI clock | 800 MHz, 400 MHz; grade 1 GHz, 500 MHz | 800 MHz | 1 GHz | 800 MHz | sign-off `sdc`, `clocks` |
 | Port budgets | as specified; grade 0.8 times | met | met | met | sign-off `slack`, `constrained` |
-| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +58.9 ps, +5.39 ns (shift) | +66.1 ps, +5.36 ns | +85.5 ps, +5.35 ns | sign-off `slack` |
-| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +9.4, +9.2, +29.1 ps | +4.7, +4.7, +13.2 ps | +8.5, +8.5, +29.2 ps | sign-off `slack` |
-| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 45.6, 13.2 ps | 27.2, 4.8 ps | 41.8, 7.7 ps | `make clock-report` |
-| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 284.0, 257.0 ps | 240.6, 220.9 ps | 281.2, 257.6 ps | `make clock-report` |
-| SLVT share of cells | 35% | 3.9% | 8.9% | 3.7% | `make slvt-share` |
-| Hold buffers, share of cell area | under 10% | 2.36% | 1.82% | 2.97% | `make hold-area` |
-| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 0.91%, 1.48% | 1.18%, 1.89% | 0.99%, 1.43% (256x256 macro at 3.0 mW) | sign-off `ir` |
-| Power over the workload (macros estimated) | 83.5 mW, goal 82.7 mW; grade none; derivative 83.5 mW, goal 70.0 mW | 82.49 mW | 113.22 mW | 62.56 mW | sign-off `power`, `goals` |
-| Register and clock-tree power |  | 2.51, 2.52 mW | 11.62, 5.10 mW | 2.48, 2.42 mW | sign-off `power` |
+| Setup at SS, 5% OCV, 38 ps uncertainty | slack >= 0 | +58.6 ps, +5.39 ns (shift) | +74.4 ps, +5.40 ns | +123.0 ps, +5.36 ns | sign-off `slack` |
+| Hold at FF (func, shift) and SS, 8 ps uncertainty | slack >= 0 | +9.4, +8.7, +29.1 ps | +8.5, +4.5, +25.6 ps | +9.5, +9.5, +29.8 ps | sign-off `slack` |
+| Skew at flops and SRAM clock pins, core and AXI at SS | 80 ps | 45.6, 13.2 ps | 42.6, 1.4 ps | 39.1, 11.6 ps | `make clock-report` |
+| Insertion delay, core and AXI at SS | 350 ps, 420 ps | 284.0, 257.0 ps | 252.8, 224.1 ps | 272.0, 248.0 ps | `make clock-report` |
+| SLVT share of cells | 35% | 3.9% | 13.0% | 2.1% | `make slvt-share` |
+| Hold buffers, share of cell area | under 10% | 2.36% | 2.01% | 2.31% | `make hold-area` |
+| Static IR drop per rail, VDD and VSS | 2% (grade: macro power 1.25 times) | 0.91%, 1.48% | 1.30%, 1.90% | 0.97%, 1.46% (256x256 macro at 3.0 mW) | sign-off `ir` |
+| Power over the workload (macros estimated) | 83.5 mW, goal 82.7 mW; grade none; derivative 83.5 mW, goal 70.0 mW | 82.49 mW | 113.48 mW | 62.37 mW | sign-off `power`, `goals` |
+| Register and clock-tree power |  | 2.51, 2.52 mW | 11.60, 5.41 mW | 2.47, 2.26 mW | sign-off `power` |
 | Flops behind bank clock gates | the plan's gate rule | 8,051 of 9,035 (109 gates); 118 spare flops on 15 spare gates | none | by the derivative's bank table | own `gating-check` |
 | Outline | 54,800 um2; derivative 41,000 um2 | 54,798 um2 | 54,798 um2 | 39,705 um2 | sign-off `goals` |
-| Utilization, floorplan and final | 52% | 50.1%, 53.8% | 51.9%, 55.0% | 51.9%, 56.6% | `make check-floorplan`, `make utilization` |
+| Utilization, floorplan and final | 52% | 50.1%, 53.8% | 51.9%, 55.1% | 51.9%, 56.7% | `make check-floorplan`, `make utilization` |
 | Lookup rate, retire rate, lookup latency | 100, 100 per 100 cycles; at most 4 cycles | 100, 100, 4 | 100, 100, 4 | 100, 100, 4 | bench `+test=workload` |
 | Region entry to searchable slot 0 | at most 7 cycles | 6 | 6 | 6 | bench `+test=workload` |
-| Cells after synthesis, placed | about 50,000 | 38,822, 51,401 (1,416 spares) | 50,473, 61,140 | 37,766, 48,200 (1,056 spares) | sign-off `size`, `placement` |
-| Change to the frozen layout (moved, added, resized, nets) | 0, 0, 0 and the nets of the mapped terms (28) | 0, 0, 0, 28 (M1 to M5 only) | new layout | new layout | sign-off `frozen`, `goals` |
+| Cells after synthesis, placed | about 50,000 | 38,960, 51,401 (1,416 spares) | 49,814, 61,133 | 37,998, 48,240 (1,032 spares) | sign-off `size`, `placement` |
+| Change to the frozen layout (moved, added, resized, nets) | 0, 0, 0 and the nets of the mapped terms (33) | 0, 0, 0, 33 (M1 to M5 only) | new layout | new layout | sign-off `frozen`, `goals` |
 | DRC, LVS, routing | no marker, no open or short | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
 | Coverage, mutants | 90%; 85% and 70% caught | 100%; all drawn caught | 100%; all drawn caught | 100%; all drawn caught | sign-off `coverage`, `mutants` |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains of 572 to 573 flops; none of 125 gates unknown | 16 chains of 564 to 565 flops; none unknown | 16 chains of 569 to 570 flops; none of 125 gates unknown | `make scan-shift`, `make four-state` |
-| Hand-off views | read standalone by an integrator's timer | func within 0.3 ps of sign-off with its parasitics; shift 2.5 ps off (pending) | within 0.9 ps setup, 1.1 ps hold with sign-off's parasitics; +55.6 ps setup with the router's | within 3.0 ps setup, 0.6 ps hold (one SPEF a corner) | `make check-views` |
+| Hand-off views | read standalone by an integrator's timer | within 0.2 ps setup, 0.4 ps hold with sign-off's parasitics; +30.5 ps setup with the router's | within 0.6 ps setup, 0.5 ps hold with sign-off's parasitics; +73.2 ps setup with the router's | within 0.5 ps setup, 0.4 ps hold (one SPEF a corner) | `make check-views` |
 
 The gated levels have fewer cells than the grade because their gates replace about 7,300 hold multiplexers. The
 multicycle path on the registered AXI reset is proved for the clocking unit by `make proof` and asserted by the
@@ -72,14 +73,13 @@ the block, are listed in `doc/release.rst` under *What was not checked, or rests
   arrivals count zero for the macros' own clock paths. Every timing figure through a macro, and every power
   figure that includes the macros, is an estimate.
 - The hand-off SPEF of the 800 MHz block and of the grade is the router's extraction, which reads 7.4% more wire
-  capacitance than sign-off's. The 800 MHz block's views read +31.6 ps of setup at SS against sign-off's
-  +58.9 ps. The derivative hands off one SPEF
-  a corner that reads within 3.0 ps of sign-off.
+  capacitance than sign-off's. The 800 MHz block's views read +30.5 ps of setup at SS against sign-off's
+  +58.6 ps. The derivative hands off one SPEF a corner that reads within 0.5 ps of sign-off.
 - In shift mode an OpenSTA timer passes no rising edge through the kit's clock gate while `scan_en` is high,
   because of a condition on the gate's clock arc in the kit's Liberty. Sign-off removes it, and so must an
   integrator's timer (`doc/integration.rst`).
-- Hold slack at FF is thin: +4.7 ps in the grade, on an input path from `retire_valid`, and +9.2 and
-  +8.5 ps in the 800 MHz block and the derivative. Flat timing with the core was not run and may read a few
+- Hold slack at FF is thin: +4.5 ps in the grade in shift mode, on the input path from `s_axi_wstrb[0]`, and
+  +8.7 and +9.5 ps in the 800 MHz block and the derivative. Flat timing with the core was not run and may read a few
   picoseconds less.
 - The kit's DRC deck runs on a sample of the die (116 of 576 windows of 10 um), so the GDS, with its widened M8
   and M9 straps and the macro grids' vias, was checked only in those windows.
@@ -87,7 +87,7 @@ the block, are listed in `doc/release.rst` under *What was not checked, or rests
   SLVT cells onto those models at run time, and the clock gate onto a model of the project's own.
 - 1 GHz grade: its port budgets, 0.8 times the specified ones, are requirements on the 1 GHz core, and the
   `retire_valid` input would miss if the retire wire across the core kept its 690 ps (finding G2 in
-  `doc/design_review.rst`, `doc/integration.rst`). Its VSS drop of 1.89% leaves 0.11 points of the 2% to the
+  `doc/design_review.rst`, `doc/integration.rst`). Its VSS drop of 1.90% leaves 0.10 points of the 2% to the
   levels above the block.
 - Derivative: the fakeram views give a 64x256 and a 256x256 macro the same energy per clock edge and the same
   access time, so most of its saving at the macros comes from six fewer macros in the views, not from a measured
@@ -95,9 +95,11 @@ the block, are listed in `doc/release.rst` under *What was not checked, or rests
 - The bench of the 800 MHz block fails seven seeds of its random rebuild run between 1 and 60 that no sign-off or
   own check runs, each from the bench, not the RTL (`runs/filter_mend.rst`). Its model of the close filter could
   not have caught the mended fault in random runs; directed cases do.
-- The views check of the 800 MHz block fails in shift mode: its hand-off SDC counts the shift budgets from the
-  register nearest the mean clock arrival on the router's parasitics, which lies 2.5 ps from the one that
-  sign-off picks on its own (`signoff/pending`, row `eco2_views_shift_reference`).
+- The hand-off SDC counts the budgets from the register nearest the mean clock arrival on the router's
+  parasitics, and sign-off picks its reference by the same rule on its own extraction, so the two can name
+  different registers. With release 1.6's layout of the 800 MHz block they lay 2.5 ps apart in shift mode, over
+  the views check's 2 ps; with this release's layout the views read within 0.4 ps of sign-off
+  (`runs/reset_mend.rst`).
 - No change that takes a spare flop, and no hold repair from spares, was run (review rows S5 and S6 in
   `doc/design_review.rst`).
 - `signoff/pending` also holds a project row for a mutant in the sweep row's gate enable that the gated block's bench
