@@ -32,13 +32,18 @@ release 1.6's mend (``eco/eco3``):
   mended sources with their flow settings unchanged.
 
 ``frp_sp`` stays in the build as the frozen layout of ``frp_eco2``, and the withdrawn levels stay as release 1.6
-left them. The release commit carries the annotated tag ``v1.7``.
+left them.
+
+The release commit is 4dc9bc2, which carries the annotated tag ``v1.7``. ``make signoff`` in a clean checkout of
+that commit gave **SIGNOFF PASS** with ``--release`` for all four levels, with every own check and every views
+check passing and every final DEF as recorded, in 1 h 16 min 23 s (run record *Release 1.7 from a clean
+checkout*).
 
 Sign-off
 ~~~~~~~~
 
-All three levels gave **SIGNOFF PASS** in their ``--record`` runs, with every own check and every views check
-passing on each. Their limits are unchanged. ``signoff/pending`` no longer lists the views check of
+All three levels gave **SIGNOFF PASS** in their ``--record`` runs and again with ``--release`` in the clean
+checkout, with every own check and every views check passing on each. Their limits are unchanged. ``signoff/pending`` no longer lists the views check of
 ``frp_eco2``, which passes on this layout (below).
 
 .. list-table::

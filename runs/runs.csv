@@ -63,3 +63,4 @@ reset_mend_1g_record,sign-off of the grade rebuilt with both mends with --record
 reset_mend_m14_record,sign-off of the derivative rebuilt with both mends with --record (pass),123.0,,9.5,,0,6629,48240,reset_mend.rst
 reset_mend_eco2_first,sign-off of release 1.4's change with both mends on spares with --record (failed: gatesim and equiv on the change's synthesized netlist of release 1.6),58.6,,8.7,,0,6897,51401,reset_mend.rst
 reset_mend_eco2_record,sign-off of release 1.4's change with both mends on spares with --record after its synthesis (pass),58.6,,8.7,,0,6897,51401,reset_mend.rst
+signoff_release_1_7_clean_checkout,sign-off of the four delivered levels from a clean checkout with --release (pass; own checks and views checks pass; figures of the change),58.6,,8.7,,0,6897,51401,release_1_7.rst

@@ -9,11 +9,11 @@ the north-west corner to the instruction TLB and L1-I tags.
 
 ![Final routed layout: standard cells (grey), macros (outlined), M8 and M9 power grid](doc/images/layout.png)
 
-**Release 1.7** (tag `v1.7`) mends the clocking unit's registered core reset, which rose at the release edge, three
-edges early, after a joint reset whose two inputs were both sampled low at one edge only, so that a record or snoop
-accepted in the next cycle was lost in a second reset. The mend (`eco/eco4`, run record `runs/reset_mend.rst`)
-applies after release 1.6's close filter mend (`eco/eco3`, `runs/filter_mend.rst`) to the three levels that are
-delivered:
+**Release 1.7** (commit 4dc9bc2, tag `v1.7`) mends the clocking unit's registered core reset, which rose at the
+release edge, three edges early, after a joint reset whose two inputs were both sampled low at one edge only, so
+that a record or snoop accepted in the next cycle was lost in a second reset. The mend (`eco/eco4`, run record
+`runs/reset_mend.rst`) applies after release 1.6's close filter mend (`eco/eco3`, `runs/filter_mend.rst`) to the
+three levels that are delivered:
 
 - `frp_eco2`, the 800 MHz block: release 1.4's gated block with spare cells (`frp_sp`, `spares/`), with the
   rebuild of release 1.4 and both mends made by metal alone on twelve spares (`eco/eco2`, `eco/eco3`,
@@ -25,9 +25,10 @@ delivered:
 Releases 1.0, 1.1 and 1.3 (`frp`, `frp_eco1`, `frp_cg`) are withdrawn in favour of `frp_eco2`, and `frp_sp` is
 signed off only as the frozen layout of the change. Their configurations and scripts, `flow/eco1.tcl` among them,
 stay in the tree outside `make signoff` and CI, and run at commit 1e698f1 (tag `v1.5`), which signed off all seven
-levels of release 1.5. Each delivered level gave **SIGNOFF PASS** in its recorded run and passed its own checks and
-its views check (`runs/reset_mend.rst`). `doc/release.rst` gives the history and contents of each release and what
-rests on estimates.
+levels of release 1.5. `make signoff` from a clean checkout of 4dc9bc2 gave **SIGNOFF PASS** with `--release` for
+every level, and every own check and views check passed, in 1 h 16 min 23 s, with every final DEF as in the
+recorded runs (`runs/release_1_7.rst`, `runs/reset_mend.rst`). `doc/release.rst` gives the history and contents of
+each release and what rests on estimates.
 
 ## Targets and results
 
@@ -118,7 +119,8 @@ the placed netlist against the RTL, the early sign-off on the placed DEF and the
 the reference models' tests, the own checks' tests, the proof of the clocking unit's rules (`make proof`) and the
 proof of the gated BTB write data (`make cg-btb-data-proof`). The grade, the block with spares with its change,
 and the derivative run as three groups side by side. `.ci/run` in a fresh clone with an empty build folder
-and an empty `HOME` took 10 min 31 s on commit a7cecff, package installs included (`runs/release_1_6.rst`).
+and an empty `HOME` took 11 min 54 s on commit 4dc9bc2, package installs included, while a release run shared the
+machine (`runs/release_1_7.rst`).
 
 `make signoff` rebuilds every delivered level to GDS and the hand-off views (`make views`) and runs the whole
 sign-off, the own checks (`make own-checks`; `make own-checks-help` lists them) and the check of the hand-off
