@@ -490,9 +490,11 @@ Store port
 
 The tag and slot macros are single-port. The init sweep and the epoch sweep own the port while they run. Otherwise
 three requesters share it: snoop clears, replay reads and capture operations (closes and decrements, in order). They
-are granted round robin, the last granted class going lowest, so a waiting request is granted within two
-operations. A read-modify-write that will write holds the port until its write, so no other access falls between.
-One that writes nothing releases the port after its read.
+are granted round robin, the last granted class going lowest, so a waiting clear or replay read is granted within
+two operations. A capture operation is not granted in the cycle after a clear is granted, so clears that wait one
+behind another are granted back to back, ahead of a waiting capture operation. A read-modify-write that will write
+holds the port until its write, so no other access falls between. One that writes nothing releases the port after
+its read.
 
 Control registers
 -----------------
