@@ -332,13 +332,13 @@ Close filter
    offset is in it or whose entry has eight offsets, makes no access. The filter is consulted when the close is
    built, and is trusted only when no decrement, and no close of another region, at the close's index is queued or
    in flight, no snoop clear of any index waits for the store port or is granted, and no result takes the entry of
-   the close's region in that cycle. Otherwise the close reads the store. A region without an entry takes the next
-   of the four entries in turn, so an entry is replaced four allocations after its own, whether or not the entries
-   between were removed. Updating an entry does not change its age. A close built while a close of a region at
-   another index is in flight may be judged on an entry that the earlier close will take. When a tag word is cleared
-   or replaced for any reason (a decrement to zero, a snoop clear, a close that replaces another region or rebuilds
-   its own, a sweep), every filter entry with that index is removed, except the region that a close has just
-   written.
+   the close's region in that cycle. Otherwise the close reads the store. A decrement made by the record that builds
+   the close does not count. A region without an entry takes the next of the four entries in turn, so an entry is
+   replaced four allocations after its own, whether or not the entries between were removed. Updating an entry does
+   not change its age. A close built while a close of a region at another index is in flight may be judged on an
+   entry that the earlier close will take. When a tag word is cleared or replaced for any reason (a decrement to
+   zero, a snoop clear, a close that replaces another region or rebuilds its own, a sweep), every filter entry with
+   that index is removed, except the region that a close has just written.
 
    A close that the filter skips makes no access, so it never rebuilds. A footprint below the threshold whose
    offsets are all in its filter entry therefore stays as it is until a close brings a new offset, the entry is
